@@ -1,0 +1,32 @@
+// Slot-table macro model
+
+// One read and one write port. A read on the edge that writes the same word
+// returns the old word. Bits with wmask_in low keep their value. With ren_in
+// low the output holds its last value.
+module fakeregfile_128x64 (
+  output logic [63:0] rdata_out,
+  input  logic [6:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic        rclk,
+  input  logic [6:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        wclk
+);
+
+  logic [63:0] memory [128];
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+endmodule
