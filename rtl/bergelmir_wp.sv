@@ -57,10 +57,17 @@ module bergelmir_wp #(
     .reset      (l2_reset)
   );
 
+  // register the configuration reset on its own clock before it crosses
+  logic cfg_reset_q;
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_reset_q <= ~ahb_hresetn;
+  end
+
   bit_sync #(.RESET_VALUE(1'b1)) u_cfg_reset_sync (
     .clk     (l2_clk),
     .reset   (1'b0),
-    .data_in (~ahb_hresetn),
+    .data_in (cfg_reset_q),
     .data_out(cfg_reset_l2)
   );
 

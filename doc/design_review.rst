@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and kept
+only the faults they could show. A second set of cases, also found by
+reading, was worked in the same way later. The table gives each case, its
+severity, what was changed, and the test or run that covers it. Bench runs
+are named by their plusargs (see the README). A covering test that does not
+exist yet is marked open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A quad strip fills wave A to 32 lanes. If the window were cleared
+       after the patch that fills it, or if that patch's slots kept wave A's
+       lanes, the next patch would share lanes of the wrong wave, or a strip
+       of pitch 3 would lose the closing patch's own points.
+     - high
+     - Only the fit test of the next patch closes a wave (rule 6). A patch's
+       window slots are valid in the wave where it lands.
+     - ``test=sharing``: both strips against the model
+   * - R2
+     - A table hit read before a close is used after it, so a point of the
+       new wave takes a lane of the old one.
+     - high
+     - The valid and wave tests are applied at the allocation stage against
+       the wave open in that cycle (rule 3). Closing clears every valid bit.
+     - ``test=sharing``: a table hit right behind a fit, idle and flush close
+   * - R3
+     - The table write clocked on the read's own edge is missed, because the
+       1R1W macro returns the old word, so a stale lane is taken.
+     - medium
+     - Writes that a read did not see (the three patches ahead) are
+       forwarded by address.
+     - ``test=sharing``: same-set eviction three, two and one patches ahead
+   * - R4
+     - The five-cycle release bound cannot hold while release is still busy
+       with an earlier wave.
+     - medium
+     - Latency counts from the later of the done and the previous wave's
+       last record (edge S in the interface specification).
+     - ``test=workload`` figure ``done_to_record_cycles``; ``test=dones``
+   * - R5
+     - Ports complete transfers at the edges of a reset: the first AHB-Lite
+       transfer after reset is lost, and a patch is taken while the L2 logic
+       is being reset.
+     - high
+     - ``ahb_hresetn`` is synchronous with no synchronizer; the L2
+       synchronizer clears asynchronously and gates the three handshake
+       outputs.
+     - ``test=resets``: each reset alone in mid-traffic, a transfer in the
+       first cycle after each
+   * - R6
+     - Flush, idle close and configuration changes land one cycle early or
+       late, so the bench cannot predict lanes.
+     - high
+     - Configuration changes take effect at a wave boundary, a waiting patch
+       counts as present, and the bench takes closes from what it observes
+       and checks them against stated windows.
+     - ``test=closes``
+   * - R7
+     - An L2 reset cannot finish while the configuration side is held in
+       reset, because the reload never comes.
+     - medium
+     - The configuration reset is synchronized into L2, where the copy then
+       takes reset values and the reload does not wait. The reload is bounded
+       at 24 L2 cycles with ``cfg_clk`` running.
+     - ``test=resets``: overlapping resets in both orders, time to
+       ``vf_ready``
+   * - R8
+     - After an L2 reset alone, a stale wave-done matches a reused tag.
+     - medium
+     - ``l2_rst_n`` is shared with shader launch, and dones during the reset
+       and its synchronizer tail are dropped and not counted.
+     - ``test=resets``: dones driven during the tail
+   * - R9
+     - Idle close and flush send empty waves and use up tags.
+     - low
+     - A wave is opened by its first patch. A flush with no open wave does
+       nothing.
+     - ``test=closes``
+   * - R10
+     - Macro clocks skewed late make the macros' 55 ps hold worse, and the
+       repair would exceed the hold-buffer area cap.
+     - high
+     - Macro clocks arrive 25 to 30 ps before the registers that drive
+       them, and BUF-class cells fix the rest.
+     - open: first clock tree and hold repair with the hold-buffer area script
+   * - R11
+     - The first outline could not hold 48,000 cells at 54% utilization.
+     - high
+     - The core is sized from a cell-area estimate and resized from the
+       trial placement before it is fixed at RTL freeze.
+     - trial placement's utilization (runs/)
+   * - R12
+     - The described units do not reach 48,000 instances, and W = 48 widens
+       the allocation loop.
+     - medium
+     - W is set within 16 to 48 and within what the allocation loop closes
+       at, and the planned size is corrected to the measured count.
+     - first synthesis at W = 16, 32 and 48 (runs/)
+   * - R13
+     - The ``l2_clk`` pin collided with the index list's span.
+     - low
+     - ``l2_clk`` enters west of the index list.
+     - trial floorplan's macro and pin check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With a patch limit of 1, every patch closes a wave and a lane-map word
+       is written every cycle. Numbered per tag, all short waves write one
+       bank. If writes win, a burst of writes delays a record past five
+       cycles. If reads win with one waiting write, a second write to the
+       same bank overwrites the first.
+     - medium
+     - Lane-map words are numbered in one running sequence with the lowest
+       bit as the bank, so consecutive words alternate. Reads win and each
+       bank has one write register, which is enough because the next write
+       to a bank is at least two cycles later.
+     - ``test=dones``: patch limit 1 with dones in consecutive cycles
+   * - S2
+     - At full rate without sharing the wave buffer's port is fully used, so
+       read slots lost during a shader-launch stall are never recovered and
+       intake settles below four points a cycle.
+     - medium
+     - A read-ahead buffer of four beats keeps reading during a stall. Stalls
+       of up to eight cycles, at least 56 ready cycles apart, do not lower
+       the intake rate.
+     - ``test=backpressure``: ``sl_ready`` low 8 of every 64 cycles, rate
+       printed
+   * - S3
+     - No fixed fold places the four points of every grid patch in four
+       banks for row pitches 16 to 256: patches at pitches r and 2r force
+       opposite bank choices.
+     - medium
+     - The claim was dropped. The fold is written into the lookup rules and
+       was chosen for few conflicts over those pitches. Conflicts never
+       stall, and bank losers rely on the window.
+     - ``test=sharing``: grid patches that conflict, share rate printed

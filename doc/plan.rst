@@ -1,0 +1,295 @@
+Bergelmir-WP implementation plan
+================================
+
+Bergelmir-WP is the tessellation control-point wave packer of the hull stage.
+One sits in each of the eight shader engines. It takes patches of up to four
+control points from vertex fetch, gives every distinct point a lane in a
+32-lane hull-shader wave, sends each closed wave to shader launch as four
+256-bit beats, and, when shader launch returns the wave's done, sends one
+192-bit record a patch to the tessellator. Points shared by neighbouring
+patches of one wave take one lane, which is what the block saves.
+
+The block is flat, in ASAP7, on the L2 clock at 900 MHz (1.111 ns, one
+sixteenth of the 14.4 Gb/s GDDR6 pin rate), with an AHB-Lite configuration
+port on a 250 MHz clock that is asynchronous to it. Its behaviour at the ports
+and registers is specified in the interface specification
+(*Bergelmir-WP interface*). This document covers how it is built.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - unit
+     - job
+     - macros
+   * - intake
+     - skid buffer, header decode, arrival number, index-list write request
+     - none
+   * - index list
+     - patch indices by arrival number, bank = number mod 4, one write
+       register a bank
+     - four ``fakeram_256x128``
+   * - lookup
+     - slot-table fold, duplicates inside a patch, bank ownership, crossbar,
+       table read and write, forwarding of unseen writes
+     - four ``fakeregfile_128x64``
+   * - window
+     - the points of the last W/4 patches of the open wave, with their lanes
+     - none
+   * - allocator
+     - new-point count, fit test, place or close, lane pointer, wave tags,
+       idle close, flush, configuration at wave boundaries, stall
+     - none
+   * - wave builder
+     - beat staging, wave buffer, read-ahead buffer, shader-launch port
+     - one ``fakeram7_64x256``
+   * - lane map
+     - per-patch entries (header, lanes, count), four a word
+     - two ``fakeram7_64x256``
+   * - release
+     - outstanding waves, wave-dones, walk in arrival order, record assembly,
+       tag free
+     - none
+   * - configuration
+     - AHB-Lite slave, registers, counters and snapshot, the link to the L2
+       side, synchronizers
+     - none
+
+Each unit is one or a few RTL modules under ``rtl/``. Memories, clock gates
+and synchronizers sit behind wrappers (``index_bank``, ``slot_bank``,
+``wide_bank``, ``clock_gate``, ``bit_sync``, ``reset_sync``). The macros' own
+behavioural models are under ``macros/``, because the platform's models do not
+match them: the register file's model is single-ported, and the models OR
+each write into the old word.
+
+Pipeline
+--------
+
+The L2 pipeline has five stages:
+
+===== ===================================================================
+stage work
+===== ===================================================================
+L0    intake register, index-list write request
+L1    slot-table fold, duplicates, bank ownership, table read (clocked at the end of L1)
+L2    table compare, window compare against the window as it will stand in L3, forwarding kills
+L3    allocation: the one-cycle loop
+L4    table write, window already written, placement to the back end
+===== ===================================================================
+
+The allocation loop is the one timing loop that cannot be pipelined, because
+the next patch's lanes depend on this patch's lane pointer and on whether it
+closed the wave. In L3 the precomputed window matches are masked by the
+window's validity, the newest match's lane is taken, the table hit is merged,
+the new points are counted and added to the lane pointer, the sum is tested
+against 32 and the patch count against the patch limit, and the patch is
+placed or the wave is closed. Everything that does not depend on the previous
+patch's result is computed in L2.
+
+The slot-table read for a patch is clocked at the end of L1 and used in L3.
+The writes of the three patches ahead of it are not in the word read,
+including the one clocked on the read's own edge, because the 1R1W macro
+reads the old word then. Each of those patches is in the window whenever it
+landed in the open wave, so a hit that such a write would create is found in
+the window. Forwarding therefore only has to kill a stale table hit whose
+address one of the three patches wrote.
+
+A stall comes only from the allocator, when the patch at L3 would need a wave
+tag that is not free. It is decided from registered state, and it holds the
+whole pipeline behind L3.
+
+Memories and capacity
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 8 26 26
+
+   * - memory
+     - macro
+     - count
+     - word
+     - held
+   * - index list
+     - ``fakeram_256x128``, 16.72 x 84.0 um
+     - 4
+     - the four indices of a patch
+     - 1,024 patches by arrival number
+   * - slot table
+     - ``fakeregfile_128x64``, 8.36 x 33.6 um
+     - 4
+     - index 32, wave 4, lane 5
+     - 512 entries, valid bits in registers
+   * - wave buffer
+     - ``fakeram7_64x256``, 33.25 x 46.8 um
+     - 1
+     - one beat
+     - 16 waves of four beats
+   * - lane map
+     - ``fakeram7_64x256``, 33.25 x 46.8 um
+     - 2
+     - four entries of header 40, lanes 20, count 3
+     - 128 words, 512 patches
+
+Sixteen wave tags and at most 32 patches a wave bound the patches between
+placement and release to 512. A wave uses ceil(p/4) lane-map words for p
+patches and at most eight, so the 128 words in one running sequence never
+overrun. The index list holds 1,024 patches because ``fakeram_256x128`` is the
+platform's only 128-bit-wide macro; the upper half gives intake headroom.
+
+The macros have typical-corner views only, so sign-off derates them by 10%.
+Clock-to-output is 218 ps, 240 ps derated, and setup and hold are 50 ps,
+55 ps derated.
+
+At full rate without sharing a wave of 32 lanes closes every eight cycles.
+The single-ported wave buffer then takes four beat writes and four beat reads
+a wave, which is every cycle. Writes go first. A four-beat read-ahead buffer
+keeps reads going while shader launch stalls, so a stall of up to eight
+cycles costs no intake cycle once at least 56 ready cycles separate stalls.
+Each index-list bank is written once in four cycles and read once in four
+cycles. A write that meets a read waits one cycle in its bank's write
+register, and the next write to that bank comes four cycles later.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - clock
+     - func
+     - shift
+   * - ``l2_clk``
+     - 1.111 ns, uncertainty 35 ps setup, 5 ps hold
+     - 10 ns
+   * - ``cfg_clk``
+     - 4.0 ns, asynchronous, uncertainty 120 ps setup, 5 ps hold
+     - 10 ns, in phase with ``l2_clk``
+
+In ``func`` mode ``scan_en`` and ``scan_mode`` are 0. In ``shift`` mode both
+are 1, both clocks run at 100 MHz in phase, and a chain that passes from one
+domain to the other does so through a lockup latch.
+
+The L2 reset is asserted asynchronously and released through a two-stage
+synchronizer whose flops clear asynchronously. Every other L2 register resets
+synchronously from the synchronizer's output, because no ASAP7 scan flop has
+an asynchronous reset. The configuration reset is synchronous to ``cfg_clk``
+and needs no synchronizer on its own side. The crossings between the two
+clocks are the configuration link, a four-phase handshake whose data is held
+stable under the request, and the synchronized configuration reset.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - path
+     - budget at SS, 0.63 V, 100 C
+   * - register to register
+     - 1,111 ps less 35 ps uncertainty, less 5% derate on cells and wires:
+       about 1,020 ps of logic and wire
+   * - macro read to register
+     - 240 ps clock-to-output leaves about 780 ps
+   * - register to macro input
+     - 55 ps setup, and 55 ps hold at every corner
+   * - west inputs and ``vf_ready``
+     - 420 ps outside, so the first register sits within about 10 um of its pin
+   * - north outputs and ``sl_ready``
+     - 560 ps outside
+   * - east outputs
+     - 450 ps outside
+   * - AHB-Lite
+     - 1.8 ns outside each way on 4 ns, registered both ways
+   * - allocation loop
+     - within 5% of the period at the trial placement, with OCV and
+       uncertainty in
+
+Port delays count from the mean clock arrival at the registers, so the tree's
+latency does not eat them. Minimum input and output delays are 0.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.6 to 1 with its long edges north and south. The
+macros take 11,410 um2. The first floorplan assumed about 0.11 um2 a standard
+cell, which for 48,000 cells at 54% utilization gives about 223 x 139 um. It is
+resized from the placed area of the trial netlist and fixed at RTL freeze.
+
+Macros stand against the core edges in R0 or MY and are never rotated,
+because their pins all lie on one vertical edge on M4. Each macro faces its
+pins to the logic that uses it, across a channel sized to its pin count, with
+soft blockages over the channel mouths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - region
+     - holds
+   * - west, above the slot tables
+     - intake registers beside the ``vf_`` and ``wd_`` pins
+   * - southwest
+     - the four slot-table banks in two stacked pairs facing each other, the
+       crossbar between them, window and allocator just north and east
+   * - south, between slot tables and index list
+     - configuration slave and synchronizers beside the ``ahb_`` and
+       ``cfg_clk`` pins, then ``l2_clk``, ``l2_rst_n`` and the scan pins
+   * - south centre to southeast
+     - the four index-list banks against the south edge, written from the
+       west and read from the east
+   * - north, west of the index list's span
+     - wave builder, with the wave buffer against the north edge and the
+       ``sl_`` pins above the output registers
+   * - east
+     - release, with the two lane-map banks against the east edge above and
+       below the ``ts_`` pins
+
+The window and allocator hold the allocation loop, so they sit within about
+30 um of the slot-table pins. The index list is off the critical paths and
+takes the long south edge. The index list (84 um high) and the wave buffer
+(46.8 um) together nearly fill the core's height, so they never share an x
+range.
+
+Power, clock and test
+---------------------
+
+Cell rails are on M1 and M2. Straps on M5, M6 and M7 are sparse to leave
+signal tracks, and M8 and M9 carry the main grid with the block's supply pins
+on M9. Macros get M5 straps over their M4 pins. The static drop must stay
+within 3% of the supply on each rail, with the macro powers of the
+requirements (1.4 mW for each ``fakeram_256x128``, 0.9 mW for each
+``fakeregfile_128x64`` and 1.2 mW for each ``fakeram7_64x256``, 12.8 mW in
+all), fed at bump pitch on the M9 straps.
+
+``l2_clk`` enters on the south edge west of the index list. The macros' clock
+pins hang on the register tree so that their arrival can be set. Each macro
+clock arrives 25 to 30 ps before the registers that drive it, because a
+macro input needs 55 ps of hold, and a late macro clock would make hold worse.
+BUF-class cells repair the rest of the hold, since ASAP7's HB cells exceed
+100 ps of transition into a macro pin. Insertion delay is held to 350 ps and
+skew to 80 ps at SS over every sink, macro clock pins included, measured after
+extraction.
+
+Registers are grouped behind ICG cells through the ``clock_gate`` wrapper,
+whose test enable is ``scan_en``. Flops are mapped to non-scan cells that have
+a scan twin, swapped to SDFH cells after the floorplan, and stitched into 16
+chains of equal length by placement. The chains invert, because SDFH has only
+a QN output.
+
+Synthesis starts from LVT, and timing repair may use SLVT up to 28% of
+instances, aiming at 25% so that B0 has room.
+
+B0 design-in
+------------
+
+B0 is an ECO on the routed A0 database with the clock tree frozen. It raises
+the hold uncertainty to 10 ps and lowers the data-net transition limit to
+100 ps, while setup keeps 35 ps, touching at most 3% of instances. A0 is
+therefore built with data nets repaired to 100 ps from the first placement and
+with at least 5 ps of extra hold margin on short paths.
