@@ -80,14 +80,14 @@ the next free lane. The rules below fix every lane, so that a reference model
 predicts every beat and every record.
 
 The *window* holds the points of the last W/4 patches placed in the open wave,
-with their lanes. W is the window size of the design, 32 in this revision, so
-the window holds eight patches.
+with their lanes. W is the window size of the design, 48 in this revision, so
+the window holds twelve patches.
 
 The *slot table* holds 512 entries of index, wave and lane. Each point has one
 entry address, formed from its index ``x`` by a fixed fold:
 
 * bank bit 0 is ``x[0]``,
-* bank bit 1 is ``x[7] ^ x[8] ^ x[10] ^ x[12]``,
+* bank bit 1 is the parity of ``x[12:4]``,
 * set bits 6 to 0 are ``x[7:1] ^ x[14:8] ^ x[21:15] ^ x[28:22]``.
 
 The points of a patch are taken in order 0 to count−1. With sharing enabled
@@ -185,7 +185,7 @@ the same on all four beats.
 A beat is taken on an edge at which ``sl_valid`` and ``sl_ready`` are both 1.
 While ``sl_valid`` is 1 and ``sl_ready`` is 0, the beat and its fields hold.
 A wave is *outstanding* from the edge that takes its beat 3 until its wave-done
-is taken.
+is taken. A wave-done taken on that same edge counts.
 
 At full rate without sharing, eight patches of four points fill a wave, and a
 wave issues every eight cycles. A read-ahead buffer of four beats sits
@@ -229,7 +229,8 @@ closing order is driven (``ts_valid`` high after it). The first record of the
 wave is driven on edge S+d, with d at most 5. The design gives d = 3 when
 release is idle at the done. When the done was taken at least three edges
 before the previous wave's last record, d is 1, so released waves follow each
-other at one record per cycle. The wave's remaining records follow on
+other at one record per cycle. In every other case d is at most 3. The wave's
+remaining records follow on
 consecutive edges.
 
 A wave tag becomes free on the edge that drives the last record of its wave.
@@ -293,8 +294,9 @@ IDLE_CLOSE with a value above 4095. Reserved bits of CONTROL and COMMAND are
 ignored on write. A read right behind a write to the same register returns
 the new value, because the write is done before the read's wait state.
 
-While ``ahb_hresetn`` is 0 the slave ignores every transfer and drives
-``ahb_hreadyout`` 1 and ``ahb_hresp`` 0. ``ahb_hresetn`` is asserted and
+While ``ahb_hresetn`` is 0 the slave ignores every transfer, and from the first
+rising edge that samples it at 0 it drives ``ahb_hreadyout`` 1 and ``ahb_hresp``
+0. ``ahb_hresetn`` is asserted and
 released synchronously to ``cfg_clk``. The first transfer after it rises is
 served normally.
 
@@ -327,10 +329,14 @@ rising edge of ``l2_clk`` after ``l2_rst_n`` rises. While it is asserted:
 * a flush or snapshot request in flight to the L2 side is dropped (the
   snapshot ends with SNAPSHOT_VALID 0).
 
-After the synchronizer releases, the L2 side takes a fresh copy of the
-configuration and then raises ``vf_ready``. With ``cfg_clk`` running this takes
-at most 24 L2 cycles. The first configuration round after an L2 reset carries
-no flush or snapshot request, so a request made in that time is dropped.
+The configuration link keeps running during an L2 reset, but the L2 side does
+not act on what it carries. After the synchronizer releases, the L2 side takes
+a fresh copy of the configuration and then raises ``vf_ready``. With
+``cfg_clk`` running this takes at most 24 L2 cycles. The copy holds every
+register write whose wait state ended at least 31 ns before the synchronizer
+released, and a later write follows within the link time. Flush and snapshot
+requests carried by the rounds that the L2 side takes during the reset, or by
+the first round that it takes after it, are dropped.
 
 ``ahb_hresetn`` resets the configuration registers, STATUS and the link's
 configuration side. It is also synchronized into the L2 domain. While it is

@@ -1,7 +1,7 @@
 // Bergelmir-WP wave packer
 
 module bergelmir_wp #(
-  parameter int WINDOW_POINTS = 32
+  parameter int WINDOW_POINTS = 48
 ) (
   // west: intake and wave-done
   input  logic         vf_valid,

@@ -46,6 +46,7 @@ module config_l2 (
   logic request_sync;
   logic drop_requests;
   logic take;
+  logic act;
   logic reload;
   logic load;
   logic snapshot_load;
@@ -57,22 +58,22 @@ module config_l2 (
     .data_out (request_sync)
   );
 
-  // The word is held while the request or the acknowledge is high. An L2
-  // reset freezes the handshake, so after it the word of an acknowledged
-  // round can be reloaded at once without waiting for the next round.
-  assign take = request_sync & ~link_acknowledge & ~reset & ~cfg_reset;
+  // Keep the handshake running through an L2 reset without acting on the
+  // rounds, so that the round in flight at release is at most one round old.
+  // The word is held while the request or the acknowledge is high, so the
+  // word of a round acknowledged during the reset can be reloaded at once.
+  assign take = request_sync & ~link_acknowledge & ~cfg_reset;
+  assign act = take & ~reset;
   assign reload = ~config_ready & link_acknowledge & ~reset & ~cfg_reset;
-  assign load = take | reload;
-  assign snapshot_load = take & word_snapshot & ~drop_requests;
+  assign load = act | reload;
+  assign snapshot_load = act & word_snapshot & ~drop_requests;
 
-  // Keep the acknowledge and the returned snapshot through an L2 reset,
-  // because the configuration side may be sampling them at that moment.
   always_ff @(posedge clk) begin
     if (cfg_reset) begin
       link_acknowledge <= 1'b0;
     end else if (take) begin
       link_acknowledge <= 1'b1;
-    end else if (~reset & ~request_sync) begin
+    end else if (~request_sync) begin
       link_acknowledge <= 1'b0;
     end
   end
@@ -81,15 +82,15 @@ module config_l2 (
     if (cfg_reset) begin
       snapshot_taken <= 1'b0;
     end else if (take) begin
-      snapshot_taken <= word_snapshot & ~drop_requests;
+      snapshot_taken <= word_snapshot & ~drop_requests & ~reset;
     end
   end
 
-  // Drop the requests of the first round after an L2 reset
+  // Drop the requests of the rounds up to the first one taken after an L2 reset
   always_ff @(posedge clk) begin
     if (reset) begin
       drop_requests <= 1'b1;
-    end else if (cfg_reset | take) begin
+    end else if (cfg_reset | load) begin
       drop_requests <= 1'b0;
     end
   end
@@ -106,7 +107,7 @@ module config_l2 (
     if (reset) begin
       flush_request <= 1'b0;
     end else begin
-      flush_request <= take & word_flush & ~drop_requests;
+      flush_request <= act & word_flush & ~drop_requests;
     end
   end
 

@@ -40,7 +40,7 @@ module lookup (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       fold_bank[2*k]     = patch_index[32*k];
-      fold_bank[2*k + 1] = patch_index[32*k + 7] ^ patch_index[32*k + 8] ^ patch_index[32*k + 10] ^ patch_index[32*k + 12];
+      fold_bank[2*k + 1] = ^patch_index[32*k + 4 +: 9];
       fold_set[7*k +: 7] = patch_index[32*k + 1 +: 7] ^ patch_index[32*k + 8 +: 7] ^ patch_index[32*k + 15 +: 7] ^ patch_index[32*k + 22 +: 7];
       fold_mask[k]       = 3'(k) < patch_count;
     end

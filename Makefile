@@ -1,0 +1,23 @@
+# Bergelmir-WP build
+
+SIGNOFF_CONFIG := signoff/bergelmir_wp.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all bench mutants coverage ci early signoff clean
+
+all: ci
+
+include flow/flow.mk
+
+# bench and function checks on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+clean:
+	rm -rf build/*
