@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/bergelmir_wp.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all bench mutants coverage ci early signoff clean
+.PHONY: all bench mutants coverage ci ci-function signoff clean
 
 all: ci
 
@@ -18,6 +18,13 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# CI: function checks beside the flow through placement
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
 clean:
 	rm -rf build/*
