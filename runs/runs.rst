@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is a run of the flow. The record named in the last column gives its
+commit, its reports and what it decided. Times are at SS with 5% derate and
+35 ps setup uncertainty on 1.111 ns.
+
+===== ============= ================ =========== ========= ========= ========== ===== ============ ======
+run   stage reached  core um         WNS ps      TNS ps    hold ps   overflow   DRC   cell area    record
+===== ============= ================ =========== ========= ========= ========== ===== ============ ======
+R01   synthesis     none             not timed   not timed not timed none       none  5,431 um2    r01_window_size
+P01   detail place  223 x 139        −964        −964      not timed 131        none  5,900 um2    p01_trial_placement
+P02   detail place  231 x 144.4      +112        0         not timed not run    none  6,731 um2    p01_trial_placement
+P03   detail place  237 x 148.1      +121        0         not timed not run    none  6,728 um2    p01_trial_placement
+===== ============= ================ =========== ========= ========= ========== ===== ============ ======
