@@ -24,7 +24,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)/ci
 
 clean:
 	rm -rf build/*

@@ -37,3 +37,18 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.link_request", "u_config_l2.link_acknowledge", "cfg_reset_q"]
+reason = "the configuration link's request and acknowledge, and the registered configuration reset, each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.link_word*", "u_config_l2.snapshot_taken", "u_config_l2.snapshot_counters*"]
+reason = "the link word is held while the request is high, and the returned snapshot while the acknowledge is high, so each is read only under its synchronized handshake"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave tells NONSEQ and SEQ apart from IDLE and BUSY by bit 1 alone"
