@@ -8,6 +8,7 @@ SIGNOFF_OUT := build/signoff
 all: ci
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # bench and function checks on the RTL
 bench:
