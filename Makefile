@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/bergelmir_wp.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all bench mutants coverage ci ci-function signoff clean
+.PHONY: all bench mutants coverage ci ci-function signoff clean power-sources
 
 all: ci
 
@@ -29,3 +29,11 @@ ci-function:
 
 clean:
 	rm -rf build/*
+
+# Supply feed points at bump pitch, regenerated from the power grid
+BUMP_PITCH := 50
+
+signoff/power_sources.toml: build/flow/pdn.odb scripts/power_sources.tcl
+	SOURCE_DB=$< BUMP_PITCH=$(BUMP_PITCH) SOURCE_TOML=$@ openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+power-sources: signoff/power_sources.toml

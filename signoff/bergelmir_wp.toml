@@ -1,4 +1,4 @@
-include = "signoff/bergelmir_wp.limits.toml"
+include = ["signoff/bergelmir_wp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
