@@ -218,8 +218,20 @@ Floorplan
 
 The core is a rectangle of 1.6 to 1 with its long edges north and south. The
 macros take 11,410 um2. The first floorplan assumed about 0.11 um2 a standard
-cell, which for 48,000 cells at 54% utilization gives about 223 x 139 um. It is
-resized from the placed area of the trial netlist and fixed at RTL freeze.
+cell, which for 48,000 cells at 54% utilization gives about 223 x 139 um.
+
+The trial netlist placed 42,722 cells in 6,728 um2 (run P03). With taps and
+macros that is 18,140 um2. The clock tree and hold repair are expected to add
+about 600 um2, so the core is sized to hold about 18,900 um2 at 54%:
+
+.. math::
+
+   A_{core} = 18{,}900 / 0.54 \approx 35{,}000\ \mu m^2, \qquad
+   H = \sqrt{A_{core} / 1.6} \approx 148\ \mu m, \qquad W = 1.6\,H \approx 237\ \mu m
+
+The core is 237 x 148.1 um. Placed, it stands at 52.2%, which leaves the two
+points for the tree and hold buffers. The outline is fixed at RTL freeze from
+the routed utilization.
 
 Macros stand against the core edges in R0 or MY and are never rotated,
 because their pins all lie on one vertical edge on M4. Each macro faces its
@@ -265,7 +277,15 @@ on M9. Macros get M5 straps over their M4 pins. The static drop must stay
 within 3% of the supply on each rail, with the macro powers of the
 requirements (1.4 mW for each ``fakeram_256x128``, 0.9 mW for each
 ``fakeregfile_128x64`` and 1.2 mW for each ``fakeram7_64x256``, 12.8 mW in
-all), fed at bump pitch on the M9 straps.
+all). Three percent of the 0.7 V typical supply is 21 mV.
+
+The block is fed from bumps, not along the whole length of its M9 straps.
+Each rail's bumps sit on a 50 um square grid, and the VSS grid is offset from
+the VDD grid by half a pitch in both directions, so the 237 x 148 um block
+sees 15 bumps a rail. Each bump feeds the nearest M9 strap of its net at the
+point below it. ``scripts/power_sources.tcl`` derives these points from the
+power grid and writes them into ``signoff/power_sources.toml``
+(``make power-sources``).
 
 ``l2_clk`` enters on the south edge west of the index list. The macros' clock
 pins hang on the register tree so that their arrival can be set. Each macro
@@ -284,6 +304,18 @@ a QN output.
 
 Synthesis starts from LVT, and timing repair may use SLVT up to 28% of
 instances, aiming at 25% so that B0 has room.
+
+Size
+----
+
+The window size W is a parameter from 16 to 48 in steps of four. It sets the
+share rate and most of the area, not the throughput. Synthesis of the whole
+design at the ends of the range gave 29,543 cells at W = 16, 33,692 at W = 32
+and 37,774 at W = 48 (run R01), so the units described here stay below the
+48,000 instances that were first planned. W is 48, the setting nearest that
+size, and the allocation loop closes there with room (+246 ps placed, run
+P03). The planned size is the measured one, about 38,000 synthesized and
+43,000 placed cells. No logic is added to reach a size.
 
 B0 design-in
 ------------

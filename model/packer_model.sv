@@ -7,6 +7,32 @@ package packer_model_pkg;
   localparam int TABLE_ENTRIES  = 512;
   localparam int TAGS           = 16;
 
+  // how a point got its lane, counted per hypothesis
+  typedef enum int {
+    BY_DUPLICATE,
+    BY_WINDOW,
+    BY_TABLE,
+    NEW_POINT,
+    NEW_LOSER,
+    NEW_EVICTED,
+    NEW_STALE,
+    NEW_UNSHARED,
+    DECISION_KINDS
+  } decision_t;
+
+  function automatic string decision_name(int kind);
+    case (kind)
+      BY_DUPLICATE: return "duplicate";
+      BY_WINDOW:    return "window";
+      BY_TABLE:     return "table";
+      NEW_POINT:    return "new";
+      NEW_LOSER:    return "bank loser";
+      NEW_EVICTED:  return "evicted";
+      NEW_STALE:    return "stale entry";
+      default:      return "sharing off";
+    endcase
+  endfunction
+
   typedef struct {
     logic [39:0] header;
     logic [3:0][31:0] index;
@@ -83,7 +109,7 @@ package packer_model_pkg;
     logic [WAVE_LANES-1:0][31:0] lane_index;
     int          next_tag;
 
-    // window of the last eight patches
+    // window of the last twelve patches
     bit          window_valid [WINDOW_PATCHES][4];
     logic [31:0] window_index [WINDOW_PATCHES][4];
     int          window_lane  [WINDOW_PATCHES][4];
@@ -98,6 +124,8 @@ package packer_model_pkg;
     // totals since reset
     longint      lanes_placed;
     longint      waves_closed;
+    longint      decided [DECISION_KINDS];
+    bit          table_hit_seen [TABLE_ENTRIES];
 
     // bench bookkeeping
     bit          wave_checked;
@@ -121,6 +149,8 @@ package packer_model_pkg;
       next_tag = 0;
       lanes_placed = 0;
       waves_closed = 0;
+      foreach (decided[k]) decided[k] = 0;
+      foreach (table_hit_seen[a]) table_hit_seen[a] = 0;
       wave_checked = 0;
       last_arrival = -1;
       last_epoch = -1;
@@ -158,6 +188,8 @@ package packer_model_pkg;
       other.table_lane = table_lane;
       other.lanes_placed = lanes_placed;
       other.waves_closed = waves_closed;
+      other.decided = decided;
+      other.table_hit_seen = table_hit_seen;
       other.wave_checked = wave_checked;
       other.last_arrival = last_arrival;
       other.last_epoch = last_epoch;
@@ -168,8 +200,20 @@ package packer_model_pkg;
       return other;
     endfunction
 
+    // a point of the open wave that rules 1 to 3 did not find
+    function int miss_kind(logic [31:0] x, bit is_owner);
+      int  a = table_address(x);
+      bit  placed = 0;
+      if (!cfg.share) return NEW_UNSHARED;
+      for (int i = 0; i < pointer; i++) if (lane_index[i] == x) placed = 1;
+      if (!is_owner) return placed ? NEW_LOSER : NEW_POINT;
+      if (table_index[a] == x) return NEW_STALE;
+      return placed ? NEW_EVICTED : NEW_POINT;
+    endfunction
+
     // find lanes without changing state (rules 1 to 4 and the owner rule)
-    function void lookup(input patch_t p, output int lane [4], output int fresh, output bit owner [4]);
+    function void lookup(input patch_t p, output int lane [4], output int fresh, output bit owner [4],
+                         output int kind [4]);
       int  next = pointer;
       int  first_equal [4];
       bit  [3:0] bank_taken = '0;
@@ -178,6 +222,7 @@ package packer_model_pkg;
       for (int k = 0; k < 4; k++) begin
         lane[k] = 0;
         owner[k] = 0;
+        kind[k] = NEW_POINT;
         first_equal[k] = -1;
       end
 
@@ -198,6 +243,7 @@ package packer_model_pkg;
 
         if (cfg.share && first_equal[k] >= 0) begin
           lane[k] = lane[first_equal[k]];
+          kind[k] = BY_DUPLICATE;
           found = 1;
         end
 
@@ -208,6 +254,7 @@ package packer_model_pkg;
             for (int s = 0; s < 4 && !found; s++) begin
               if (window_valid[slot][s] && window_index[slot][s] == x) begin
                 lane[k] = window_lane[slot][s];
+                kind[k] = BY_WINDOW;
                 found = 1;
               end
             end
@@ -218,11 +265,13 @@ package packer_model_pkg;
           int a = table_address(x);
           if (table_valid[a] && table_index[a] == x && table_wave[a] == tag) begin
             lane[k] = table_lane[a];
+            kind[k] = BY_TABLE;
             found = 1;
           end
         end
 
         if (!found) begin
+          kind[k] = miss_kind(x, owner[k]);
           lane[k] = next;
           next++;
           fresh++;
@@ -235,9 +284,10 @@ package packer_model_pkg;
       int lane [4];
       int fresh;
       bit owner [4];
+      int kind [4];
       if (!open) return 0;
       if (patches >= cfg.limit) return 0;
-      lookup(p, lane, fresh, owner);
+      lookup(p, lane, fresh, owner, kind);
       return pointer + fresh <= WAVE_LANES;
     endfunction
 
@@ -279,8 +329,13 @@ package packer_model_pkg;
       int lane [4];
       int fresh;
       bit owner [4];
+      int kind [4];
 
-      lookup(p, lane, fresh, owner);
+      lookup(p, lane, fresh, owner, kind);
+      for (int k = 0; k < p.count; k++) begin
+        decided[kind[k]]++;
+        if (kind[k] == BY_TABLE) table_hit_seen[table_address(p.index[k])] = 1;
+      end
       if (patches == 0) begin
         wave_first_arrival = p.arrival;
         wave_first_epoch = p.epoch;

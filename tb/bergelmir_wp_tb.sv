@@ -31,6 +31,19 @@ module bergelmir_wp_tb;
 
   localparam int REPORT_LIMIT = 8;
 
+  // A point leaves the window once this many patches have been placed after
+  // it, so only the slot table can share it from then on. These loop bounds
+  // are variables because Verilator unrolls loops with constant bounds, and
+  // the table steps would then build very slowly.
+  int window_reach = WINDOW_PATCHES;
+  int table_waves = TABLE_ENTRIES / 32;
+  int chunk_count = 13;
+  int wave_lanes = WAVE_LANES;
+
+  // A register write whose wait state ends this many edges or more before
+  // the synchronizer releases is in the reloaded copy (31 ns and one edge).
+  localparam int RELOAD_CYCLES = 29;
+
   // clocks and ports
 
   real  l2_period = 1.111;
@@ -48,9 +61,16 @@ module bergelmir_wp_tb;
     end
   end
 
+  // cfg_clk can be held low from the test, and it restarts on its own grid
+  bit     cfg_clock_run = 1;
+  longint cfg_restart_cycle = -1;
+
   initial begin
     #0.37;
-    forever #2.0 cfg_clk = ~cfg_clk;
+    forever begin
+      #2.0;
+      if (cfg_clock_run || cfg_clk) cfg_clk = ~cfg_clk;
+    end
   end
 
   logic         vf_valid = 1'b0;
@@ -141,6 +161,7 @@ module bergelmir_wp_tb;
 
   longint cycle = 0;
   int     errors = 0;
+  bit     trace_records = 0;
   string  test_name = "workload";
 
   function automatic void fail(string text);
@@ -203,6 +224,8 @@ module bergelmir_wp_tb;
   bit          stale_dones = 0;
   int          scripted_dones [$];
   int          vf_bubble_percent = 0;
+  int          early_done_percent = 0;
+  int          early_dones = 0;
 
   // intake
   patch_t      send_queue [$];
@@ -257,6 +280,10 @@ module bergelmir_wp_tb;
   logic [31:0] last_counters [6];
   int          ready_low_run = 0;
 
+  // lookup decisions of the model since the last report
+  longint      decided_mark [DECISION_KINDS];
+  longint      decided_step [DECISION_KINDS];
+
   // configuration registers as the bench expects them
   bit          reg_share = 1;
   int          reg_limit = 32;
@@ -301,7 +328,28 @@ module bergelmir_wp_tb;
     scripted_dones.delete();
     ready_seen = 0;
     last_take = -1000;
+    foreach (decided_mark[k]) decided_mark[k] = 0;
     epoch++;
+  endfunction
+
+  // Keep the configurations that the reloaded copy may hold: the last write
+  // that ended RELOAD_CYCLES before the release, and every later one. Flushes
+  // from before that point were carried by rounds that the L2 side dropped,
+  // and later ones may still ride the first round after the release.
+  function automatic void settle_after_release(longint released);
+    int            base = 0;
+    config_event_t kept [$];
+    flush_event_t  late [$];
+    foreach (config_history[k]) if (config_history[k].at_cycle <= released - RELOAD_CYCLES) base = k;
+    for (int k = base; k < config_history.size(); k++) kept.push_back(config_history[k]);
+    config_history = kept;
+    foreach (flushes[i]) begin
+      if (flushes[i].at_cycle > released - RELOAD_CYCLES) begin
+        flushes[i].required = 0;
+        late.push_back(flushes[i]);
+      end
+    end
+    flushes = late;
   endfunction
 
   // L2 reset assertion
@@ -500,6 +548,9 @@ module bergelmir_wp_tb;
       return;
     end
     hypotheses = next;
+    if (trace_records)
+      $display("[%0d] patch %0d: %s; model wave tag %0d lanes %0d patches %0d, %0d hypotheses", cycle, p.number,
+               record_text(record), hypotheses[0].tag, hypotheses[0].pointer, hypotheses[0].patches, hypotheses.size());
   endfunction
 
   // the last record of a wave: its content is final
@@ -568,8 +619,7 @@ module bergelmir_wp_tb;
     if (scan_mode) begin
       if (l2_in_reset && l2_rst_n) begin
         release_edge = cycle - 1;
-        config_history.delete();
-        config_history.push_back('{at_cycle: cycle, value: register_config()});
+        settle_after_release(release_edge);
       end
       l2_in_reset = !l2_rst_n;
       sync_first = l2_rst_n;
@@ -582,8 +632,7 @@ module bergelmir_wp_tb;
       end else begin
         if (sync_first && !sync_second) begin
           release_edge = cycle;
-          config_history.delete();
-          config_history.push_back('{at_cycle: cycle, value: register_config()});
+          settle_after_release(release_edge);
         end
         sync_second = sync_first;
         sync_first = 1;
@@ -604,7 +653,13 @@ module bergelmir_wp_tb;
         if (vf_valid) $display("[%0d] vf_ready rose %0d cycles after the synchronizer released, patch taken on that edge",
                                cycle, ready_delay);
         else $display("[%0d] vf_ready rose %0d cycles after the synchronizer released", cycle, ready_delay);
-        if (ready_delay > 24) fail($sformatf("vf_ready rose %0d cycles after the synchronizer released, limit 24", ready_delay));
+        if (cfg_restart_cycle > release_edge) begin
+          automatic int after_restart = int'(cycle - 1 - cfg_restart_cycle);
+          $display("[%0d] vf_ready rose %0d cycles after the first cfg_clk edge of the restart", cycle, after_restart);
+          if (after_restart > 24) fail($sformatf("vf_ready rose %0d cycles after cfg_clk restarted, limit 24", after_restart));
+        end else if (ready_delay > 24) begin
+          fail($sformatf("vf_ready rose %0d cycles after the synchronizer released, limit 24", ready_delay));
+        end
       end
       if (ready_seen && s_vf_ready !== 1'b1) ready_low_run++;
       else ready_low_run = 0;
@@ -693,8 +748,8 @@ module bergelmir_wp_tb;
             automatic int latency = int'(driven - start);
             if (latency > worst_latency) worst_latency = latency;
             if (latency >= 0 && latency < 8) latency_count[latency]++;
-            if (latency < 1 || latency > 5)
-              fail($sformatf("wave tag %0d first record %0d edges after edge S, allowed 1 to 5", tag, latency));
+            if (latency < 1 || latency > 3)
+              fail($sformatf("wave tag %0d first record %0d edges after edge S, allowed 1 to 3", tag, latency));
             else if ((previous_last_record < 0 || done >= previous_last_record + 3) && latency != 3)
               fail($sformatf("wave tag %0d released from idle with latency %0d, expected 3", tag, latency));
             else if (previous_last_record >= 0 && done <= previous_last_record - 3 && latency != 1)
@@ -756,7 +811,11 @@ module bergelmir_wp_tb;
       wd_valid <= 1'b1;
     end else if (!next_in_reset && ready_seen) begin
       automatic int choice = -1;
-      if (duplicate_done_requests > 0 && last_good_done >= 0 && !outstanding[last_good_done] &&
+      // a held beat 3 is taken on the next edge, and a done on that edge counts
+      if (early_done_percent > 0 && north_hold && beat_count == 3 && next_ready && chance(early_done_percent)) begin
+        choice = current_wave.tag;
+        early_dones++;
+      end else if (duplicate_done_requests > 0 && last_good_done >= 0 && !outstanding[last_good_done] &&
           !wave_in_flight(last_good_done)) begin
         choice = last_good_done;
         duplicate_done_requests--;
@@ -983,7 +1042,7 @@ module bergelmir_wp_tb;
                 note_config_write();
               end
               ADDR_COMMAND: begin
-                if (ahb_hwdata[0] && ready_seen) flushes.push_back('{at_cycle: cycle, id: flush_id++, required: 1});
+                if (ahb_hwdata[0]) flushes.push_back('{at_cycle: cycle, id: flush_id++, required: ready_seen});
                 if (ahb_hwdata[1]) snapshot_requests++;
               end
               default: ;
@@ -1129,7 +1188,7 @@ module bergelmir_wp_tb;
 
   function automatic logic [31:0] with_bank(logic [31:0] x, int bank);
     x[0] = bank[0];
-    x[7] = bank[1] ^ x[8] ^ x[10] ^ x[12];
+    x[4] = bank[1] ^ (^x[12:5]);
     return x;
   endfunction
 
@@ -1137,8 +1196,7 @@ module bergelmir_wp_tb;
     logic [31:0] x = random32();
     int          bank = address / 128;
     int          set = address % 128;
-    x[0] = bank[0];
-    x[12] = bank[1] ^ x[7] ^ x[8] ^ x[10];
+    x = with_bank(x, bank);
     x[28:22] = x[28:22] ^ 7'(table_set(x) ^ set);
     return x;
   endfunction
@@ -1385,21 +1443,100 @@ module bergelmir_wp_tb;
     $display("FIGURE share_rate %0.4f", share_rate);
   endtask
 
+  // lookup decisions
+
+  // print how the model placed each point since the last report
+  task automatic report_decisions(string label);
+    string text = "";
+    wait_quiet();
+    if (hypotheses.size() == 0 || model_broken) begin
+      $display("[%0d] %s: lookups not counted, the model stopped", cycle, label);
+      return;
+    end
+    for (int k = 0; k < DECISION_KINDS; k++) begin
+      decided_step[k] = hypotheses[0].decided[k] - decided_mark[k];
+      decided_mark[k] = hypotheses[0].decided[k];
+      if (decided_step[k] != 0) text = {text, $sformatf(", %s %0d", decision_name(k), decided_step[k])};
+    end
+    $display("[%0d] %s: lookups decided by%s", cycle, label, text.len() > 0 ? text.substr(1, text.len() - 1) : " nothing");
+  endtask
+
+  // fail a step whose traffic no longer reaches the intended lookup path
+  function automatic void require_decisions(string label, int kind, longint minimum);
+    if (model_broken) return;
+    if (decided_step[kind] < minimum)
+      fail($sformatf("%s: %0d lookups of kind '%s', the step needs at least %0d", label, decided_step[kind],
+                     decision_name(kind), minimum));
+  endfunction
+
+  function automatic patch_t patch_of(logic [31:0] list [$]);
+    logic [31:0] slot [4];
+    foreach (slot[k]) slot[k] = (k < list.size()) ? list[k] : random32();
+    return make_patch(list.size(), slot[0], slot[1], slot[2], slot[3]);
+  endfunction
+
+  function automatic void shuffle_points(ref logic [31:0] list [$]);
+    for (int i = list.size() - 1; i > 0; i--) begin
+      int j = random_range(0, i);
+      logic [31:0] keep = list[i];
+      list[i] = list[j];
+      list[j] = keep;
+    end
+  endfunction
+
+  // Thirteen patches place the points, then each is recalled thirteen patches
+  // after it was last seen. The window no longer holds it by then, so every
+  // recall is decided by the slot table. Thirty-two patches fill the wave.
+  int full_chunks [13] = '{4, 4, 4, 4, 4, 2, 2, 2, 2, 1, 1, 1, 1};
+
+  task automatic send_table_wave(logic [31:0] points [$], int sizes [13], bit shuffle, int first_delay);
+    int          first [13];
+    logic [31:0] list [$];
+    int          chunk;
+
+    // find where each chunk starts, since Verilator mixes up arrays of queues
+    first[0] = 0;
+    for (int j = 1; j < chunk_count; j++) first[j] = first[j - 1] + sizes[j - 1];
+
+    for (int k = 0; k < 2 * window_reach + 8; k++) begin
+      chunk = k % (window_reach + 1);
+      list.delete();
+      for (int i = 0; i < sizes[chunk]; i++) list.push_back(points[first[chunk] + i]);
+      if (k > window_reach) begin
+        if (shuffle) shuffle_points(list);
+        if (list.size() < 4 && chance(30)) list.insert(random_range(0, list.size()), list[random_range(0, list.size() - 1)]);
+      end
+      send(patch_of(list), k == 0 ? first_delay : 1);
+    end
+  endtask
+
+  // 32 points on distinct slot-table entries, banks differing inside each chunk
+  function automatic void spread_points(ref logic [31:0] points [$], input int first_set);
+    points.delete();
+    for (int i = 0; i < wave_lanes; i++) points.push_back(index_at((i % 4) * 128 + (first_set + i / 4) % 128));
+  endfunction
+
   task automatic test_sharing();
     logic [31:0] base;
     logic [31:0] pool [$];
-    logic [31:0] bank_pool [4][$];
+    logic [31:0] bank_pool [$];
     logic [31:0] stream [$];
+    logic [31:0] points [$];
+    logic [31:0] previous [$];
     int          pitches [10] = '{16, 17, 24, 32, 48, 64, 100, 128, 200, 256};
+    int          loser_chunks [13] = '{4, 4, 4, 2, 2, 2, 1, 1, 1, 1, 1, 1, 1};
     logic [31:0] points_before;
     logic [31:0] lanes_before;
     real         grid_share;
+    int          missing;
 
     ready_mode = READY_ALWAYS;
     done_mode = DONE_IN_ORDER;
     done_latency_low = 2;
     done_latency_high = 8;
     wait_ready();
+    $display("[%0d] sharing: window of %0d patches; table steps recall points %0d patches or more after they were placed",
+             cycle, WINDOW_PATCHES, window_reach + 1);
     ahb_write(ADDR_IDLE_CLOSE, 24);
     l2_cycles(80);
     set_strict(1);
@@ -1408,12 +1545,13 @@ module bergelmir_wp_tb;
     base = random32() & 32'h0FFF_FF00;
     for (int k = 0; k < 60; k++) send(make_patch(4, base + 2 * k, base + 2 * k + 1, base + 2 * k + 2, base + 2 * k + 3));
     pause_traffic(40);
+    report_decisions("strip of pitch 2");
 
     step("quad strip of pitch 3 (review R1)");
     base = random32() & 32'h0FFF_FF00;
     for (int k = 0; k < 60; k++) send(make_patch(4, base + 3 * k, base + 3 * k + 1, base + 3 * k + 2, base + 3 * k + 3));
     pause_traffic(40);
-    wait_quiet();
+    report_decisions("strip of pitch 3");
     check_counters("strips");
     points_before = last_counters[1];
     lanes_before = last_counters[2];
@@ -1429,7 +1567,7 @@ module bergelmir_wp_tb;
         end
     end
     pause_traffic(40);
-    wait_quiet();
+    report_decisions("grids");
     check_counters("grids");
     grid_share = 1.0 - real'(last_counters[2] - lanes_before) / real'(last_counters[1] - points_before);
     $display("FIGURE grid_share_rate %0.4f", grid_share);
@@ -1438,19 +1576,40 @@ module bergelmir_wp_tb;
     make_pool(pool, 40);
     for (int i = 0; i < 400; i++) send(pool_patch(pool, random_range(1, 4)), chance(10) ? random_range(2, 6) : 1);
     pause_traffic(40);
+    report_decisions("heavy reuse");
 
-    step("patches that conflict on slot-table banks");
-    for (int b = 0; b < 4; b++) repeat (10) bank_pool[b].push_back(with_bank(unique_index(), b));
+    step("patches that conflict on slot-table banks, losers held by the window");
+    // entry 10b to 10b+9 of the pool is in bank b
+    for (int i = 0; i < 40; i++) bank_pool.push_back(with_bank(unique_index(), i / 10));
     for (int i = 0; i < 300; i++) begin
       int first_bank = random_range(0, 3);
       int second_bank = chance(50) ? first_bank : random_range(0, 3);
-      logic [31:0] a = bank_pool[first_bank][random_range(0, 9)];
-      logic [31:0] b = bank_pool[second_bank][random_range(0, 9)];
-      logic [31:0] c = bank_pool[first_bank][random_range(0, 9)];
-      logic [31:0] d = bank_pool[second_bank][random_range(0, 9)];
+      logic [31:0] a = bank_pool[10 * first_bank + random_range(0, 9)];
+      logic [31:0] b = bank_pool[10 * second_bank + random_range(0, 9)];
+      logic [31:0] c = bank_pool[10 * first_bank + random_range(0, 9)];
+      logic [31:0] d = bank_pool[10 * second_bank + random_range(0, 9)];
       send(make_patch(random_range(2, 4), a, b, c, d));
     end
     pause_traffic(40);
+    report_decisions("bank conflicts in the window");
+
+    step("bank losers recalled after the window lost them, so only owners find the table");
+    for (int wave = 0; wave < 8; wave++) begin
+      int banks [2];
+      points.delete();
+      for (int i = 0; i < wave_lanes; i++) begin
+        if (i % 4 == 0) begin
+          banks[0] = random_range(0, 3);
+          banks[1] = chance(30) ? banks[0] : random_range(0, 3);
+        end
+        points.push_back(with_bank(unique_index(), banks[chance(50)]));
+      end
+      send_table_wave(points, loser_chunks, 1, 30);
+    end
+    pause_traffic(40);
+    report_decisions("bank losers on the table path");
+    require_decisions("bank losers on the table path", BY_TABLE, 20);
+    require_decisions("bank losers on the table path", NEW_LOSER, 10);
 
     step("same-hash eviction one to five patches ahead of a lookup (review R3)");
     for (int distance = 1; distance <= 5; distance++) begin
@@ -1458,7 +1617,7 @@ module bergelmir_wp_tb;
         logic [31:0] x = unique_index();
         logic [31:0] y = chance(50) ? x ^ 32'h4000_0000 : x ^ 32'h0000_8002;
         send(make_patch(1, x), 30);
-        repeat (8) send(make_patch(1, filler_index(x)));
+        repeat (window_reach) send(make_patch(1, filler_index(x)));
         // variant 0 evicts x, variant 1 writes nothing there, variant 2 loses the bank to another point
         if (variant == 0) send(make_patch(1, y));
         else if (variant == 1) send(make_patch(1, filler_index(x)));
@@ -1472,57 +1631,88 @@ module bergelmir_wp_tb;
       end
     end
     pause_traffic(40);
+    report_decisions("evictions");
+    require_decisions("evictions", BY_TABLE, 10);
+    require_decisions("evictions", NEW_EVICTED, 5);
 
-    step("every slot-table entry written and then hit through the table");
+    step("every slot-table entry written and then hit through the table, two crossbar orders");
+    wait_quiet();
+    foreach (hypotheses[i]) for (int a = 0; a < TABLE_ENTRIES; a++) hypotheses[i].table_hit_seen[a] = 0;
     for (int pass = 0; pass < 2; pass++) begin
-      int lead = 9 + 5 * pass;
-      stream.delete();
-      for (int i = 0; i < 512 + lead; i++) begin
-        int position = i + 2 * pass;
-        stream.push_back(index_at((position % 4) * 128 + (position / 4) % 128));
-      end
-      for (int i = 0; i < stream.size(); i++) begin
-        if (i < lead) send(make_patch(1, stream[i]), i == 0 ? 30 : 1);
-        else send(make_patch(2, stream[i - 9], stream[i]));
+      for (int wave = 0; wave < table_waves; wave++) begin
+        points.delete();
+        for (int i = 0; i < wave_lanes; i++) points.push_back(index_at(((i + wave + pass) % 4) * 128 + 8 * wave + i / 4));
+        send_table_wave(points, full_chunks, pass, wave == 0 ? 30 : 1);
       end
     end
     pause_traffic(40);
+    report_decisions("table sweep");
+    require_decisions("table sweep", BY_TABLE, 2 * 16 * 54);
+    if (!model_broken) begin
+      missing = 0;
+      for (int a = 0; a < TABLE_ENTRIES; a++) missing += !hypotheses[0].table_hit_seen[a];
+      $display("[%0d] table sweep: %0d of %0d entries hit through the table", cycle, TABLE_ENTRIES - missing, TABLE_ENTRIES);
+      if (missing != 0) fail($sformatf("table sweep: %0d slot-table entries never hit through the table", missing));
+    end
 
-    step("table hit right behind a fit close (review R2)");
+    step("stale entries right behind a fit close, table hits right behind and well after it (review R2)");
     for (int behind = 0; behind < 3; behind++) begin
-      logic [31:0] x = unique_index();
-      send(make_patch(1, x), 30);
-      repeat (8) send(make_patch(1, filler_index(x)));
-      repeat (5) send(make_patch(4, filler_index(x), filler_index(x), filler_index(x), filler_index(x)));
-      send(make_patch(4, filler_index(x), filler_index(x), filler_index(x), filler_index(x)));
-      repeat (behind) send(make_patch(1, filler_index(x)));
-      send(make_patch(1, x));
+      spread_points(previous, 32 * behind);
+      send_table_wave(previous, full_chunks, 0, 30);
+      // the next wave's first patch closes the full wave, and an old point follows it closely
+      spread_points(points, 32 * behind + 16);
+      points[4 * behind] = previous[0];
+      send_table_wave(points, full_chunks, 1, 1);
     end
     pause_traffic(40);
+    report_decisions("fit closes");
+    require_decisions("fit closes", NEW_STALE, 3);
+    require_decisions("fit closes", BY_TABLE, 6 * 54);
 
-    step("table hit right behind an idle close and just inside the idle time (review R2)");
+    step("idle close at 24 against gaps of 23 to 26, then table hits behind it (review R2)");
     for (int gap = 23; gap <= 26; gap++) begin
       logic [31:0] x = unique_index();
       send(make_patch(1, x), 30);
-      repeat (8) send(make_patch(1, filler_index(x)));
+      repeat (window_reach) send(make_patch(1, filler_index(x)));
       send(make_patch(1, x), gap);
       send(make_patch(2, filler_index(x), x));
+      repeat (window_reach) send(make_patch(1, filler_index(x)));
+      send(make_patch(1, x));
+      // a table wave opened right behind the idle close, or by a fit close inside the idle time
+      spread_points(points, random_range(0, 127));
+      send_table_wave(points, full_chunks, 1, gap);
     end
     pause_traffic(40);
+    report_decisions("idle closes");
+    require_decisions("idle closes", NEW_STALE, 2);
+    require_decisions("idle closes", BY_TABLE, 200);
 
-    step("table hits in a stream with flushes (review R2)");
+    step("table hits in a stream with flushes, idle close off (review R2)");
+    ahb_write(ADDR_IDLE_CLOSE, 0);
+    l2_cycles(LINK_CYCLES + 10);
     stream.delete();
-    for (int i = 0; i < 160; i++) stream.push_back(with_bank(unique_index(), i % 4));
-    for (int i = 0; i < 160; i++) begin
-      if (i < 9) send(make_patch(1, stream[i]));
-      else send(make_patch(2, stream[i - 9], stream[i]));
+    for (int i = 0; i < 320; i++) stream.push_back(index_at((i % 4) * 128 + (i / 4) % 128));
+    for (int i = 0; i < 320; i++) begin
+      if (i <= window_reach) send(make_patch(1, stream[i]));
+      else send(make_patch(2, stream[i - window_reach - 1], stream[i]));
+      // stop the stream for a flush, then resume it
+      if (i == 100) begin
+        wait_sent();
+        l2_cycles(10);
+        request_flush();
+        l2_cycles(LINK_CYCLES + 10);
+      end
     end
-    l2_cycles(random_range(20, 40));
-    request_flush();
-    l2_cycles(random_range(30, 50));
-    request_flush();
-    pause_traffic(40);
-    wait_quiet();
+    repeat (3) begin
+      l2_cycles(random_range(5, 30));
+      request_flush();
+    end
+    drain();
+    report_decisions("stream with flushes");
+    require_decisions("stream with flushes", NEW_STALE, 10);
+    require_decisions("stream with flushes", BY_TABLE, 50);
+    ahb_write(ADDR_IDLE_CLOSE, 24);
+    l2_cycles(LINK_CYCLES + 10);
     check_counters("sharing");
     set_strict(0);
   endtask
@@ -1649,6 +1839,20 @@ module bergelmir_wp_tb;
     for (int i = 0; i < 400; i++) send(pool_patch(pool, random_range(1, 4)));
     wait_quiet();
     report_latency("random order");
+
+    step("wave-done on the edge that takes beat 3, with shader-launch stalls");
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    done_mode = DONE_IN_ORDER;
+    early_done_percent = 100;
+    early_dones = 0;
+    for (int i = 0; i < 300; i++) send(distinct_patch(random_range(1, 4)));
+    wait_quiet();
+    early_done_percent = 0;
+    ready_mode = READY_ALWAYS;
+    $display("[%0d] %0d wave-dones taken on the edge that took their wave's beat 3", cycle, early_dones);
+    if (early_dones < 5) fail($sformatf("only %0d wave-dones on the edge of beat 3, the step needs 5", early_dones));
+    report_latency("dones on the edge of beat 3");
 
     step("bad wave-dones: tags not outstanding and duplicates");
     done_mode = DONE_IN_ORDER;
@@ -1957,6 +2161,7 @@ module bergelmir_wp_tb;
     logic [31:0] pool [$];
     logic [31:0] status;
     int          polls;
+    int          waited;
 
     ready_mode = READY_ALWAYS;
     done_mode = DONE_IN_ORDER;
@@ -2021,6 +2226,103 @@ module bergelmir_wp_tb;
       drain();
     end
     check_counters("after the dropped snapshots");
+
+    step("register writes 0 to 60 cycles before the release: in the copy, or within the link time when late");
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      int     lead = 10 * attempt;
+      longint written;
+      l2_reset_assert(0.5);
+      l2_cycles(20);
+      ahb_write(ADDR_PATCH_LIMIT, random_range(2, 9));
+      written = cycle;
+      l2_cycles(lead);
+      l2_reset_release(0.3);
+      wait_ready();
+      $display("[%0d] PATCH_LIMIT written %0d cycles before the synchronizer released, %0d configurations in reach",
+               cycle, release_edge - written, config_history.size());
+      traffic_burst(pool, 40);
+      drain();
+    end
+    check_counters("after the writes near the release");
+
+    step("cfg_clk held low across an L2 reset, stopped at eight points of a configuration round");
+    waited = 0;
+    for (int point = 0; point < 8; point++) begin
+      int limit_value = 2 + point;
+      l2_reset_assert(0.5);
+      // written during the reset, so only a copy taken after the release holds it
+      set_config(point % 2, limit_value, 30 + point);
+      l2_cycles(LINK_CYCLES + 10);
+      cfg_cycles(point);
+      cfg_clock_run = 0;
+      wait (cfg_clk == 1'b0);
+      keep_offer_pending(pool);
+      l2_reset_release(0.3);
+      polls = 0;
+      repeat (200) begin
+        @(posedge l2_clk);
+        if (vf_ready === 1'b0) polls++;
+      end
+      if (ready_seen) begin
+        $display("[%0d] cfg_clk stopped at point %0d: vf_ready rose %0d cycles after the release, from the round left on the link",
+                 cycle, point, ready_delay);
+      end else begin
+        waited++;
+        $display("[%0d] cfg_clk stopped at point %0d: vf_ready low for the 200 cycles after the release", cycle, point);
+      end
+      cfg_clock_run = 1;
+      @(posedge cfg_clk);
+      if (!ready_seen) cfg_restart_cycle = cycle;
+      wait_ready(60);
+      traffic_burst(pool, 12);
+      wait_sent();
+      l2_cycles(LINK_CYCLES);
+      request_flush();
+      wait_quiet();
+      if (!model_broken && hypotheses.size() > 0) begin
+        $display("[%0d] waves after the release were opened with %s", cycle, config_text(hypotheses[0].cfg));
+        if (hypotheses[0].cfg.share != point % 2 || hypotheses[0].cfg.limit != limit_value || hypotheses[0].cfg.idle != 30 + point)
+          fail("the waves after the release did not use the configuration written during the reset");
+      end
+    end
+    $display("[%0d] vf_ready waited for the restarted cfg_clk at %0d of 8 stop points", cycle, waited);
+
+    step("snapshot in mid-traffic: the six counters are copied at one edge and then held");
+    begin
+      logic [11:0] address [6] = '{ADDR_PATCHES, ADDR_POINTS, ADDR_LANES, ADDR_WAVES, ADDR_MALFORMED, ADDR_BAD_DONES};
+      logic [31:0] first [6];
+      logic [31:0] second [6];
+      longint      patches_before;
+      longint      points_before;
+      longint      patches_after;
+      for (int i = 0; i < 900; i++) send(distinct_patch(4));
+      l2_cycles(100);
+      patches_before = patches_total;
+      points_before = points_total;
+      ahb_write(ADDR_COMMAND, 32'h2);
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (status[0] === 1'b1 && polls < 40);
+      patches_after = patches_total;
+      if (status[1:0] !== 2'b10) fail($sformatf("snapshot in mid-traffic ended with STATUS %h", status));
+      for (int i = 0; i < 6; i++) ahb_read(address[i], first[i]);
+      l2_cycles(60);
+      for (int i = 0; i < 6; i++) ahb_read(address[i], second[i]);
+      $display("[%0d] snapshot between %0d and %0d patches: PATCHES %0d POINTS %0d LANES %0d WAVES %0d", cycle,
+               patches_before, patches_after, first[0], first[1], first[2], first[3]);
+      for (int i = 0; i < 6; i++)
+        if (second[i] !== first[i]) fail($sformatf("counter %h changed from %0d to %0d with no new snapshot", address[i], first[i], second[i]));
+      if (first[0] < patches_before || first[0] > patches_after)
+        fail($sformatf("PATCHES %0d outside the %0d to %0d taken while the snapshot was in flight", first[0], patches_before, patches_after));
+      else if (longint'(first[1]) - points_before != 4 * (longint'(first[0]) - patches_before))
+        fail($sformatf("POINTS %0d and PATCHES %0d were not copied at one edge", first[1], first[0]));
+      wait_quiet();
+    end
+    set_config(1, 32, 64);
+    l2_cycles(LINK_CYCLES + 10);
+    check_counters("after the stopped configuration clock");
   endtask
 
   task automatic check_read(logic [11:0] address, logic [31:0] expected);
@@ -2276,6 +2578,7 @@ module bergelmir_wp_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace_records = $test$plusargs("trace");
     random_state = random_state ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     repeat (4) void'(random32());
     unique_next = 32'h1000 + random32() % 32'h0100_0000;
@@ -2288,6 +2591,19 @@ module bergelmir_wp_tb;
     ahb_reset_release();
     cfg_cycles(2);
     l2_reset_release(0.4);
+
+    case (test_name)
+      "workload":     $display("bench: checks intake rate, wave rate and release latency at full rate (R4)");
+      "sharing":      $display("bench: checks lanes against the model: strips (R1), table hits after fit, idle and flush closes (R2), evictions ahead of a lookup (R3), table sweep, bank losers");
+      "backpressure": $display("bench: checks shader-launch stalls, tags used up and intake stalls");
+      "dones":        $display("bench: checks wave-done order, dones on the beat-3 edge, bad dones, release latency (R4) and malformed headers");
+      "closes":       $display("bench: checks idle close, flush and configuration changes in mid-traffic (R6, R9)");
+      "resets":       $display("bench: checks each reset alone in mid-traffic, overlapping resets, stale wave-dones (R5, R7, R8)");
+      "requests":     $display("bench: checks the reloaded configuration, dropped flushes and snapshots, cfg_clk stopped across an L2 reset (R5, R7)");
+      "ahb":          $display("bench: checks the register map, responses, read after write and the AHB-Lite reset (R5)");
+      "random":       $display("bench: checks mixed traffic, stalls and register changes against the model (R2, R6)");
+      default: ;
+    endcase
 
     case (test_name)
       "workload":     test_workload();
