@@ -6,8 +6,8 @@ requirements and the plan. They worked concrete cases through it and kept
 only the faults they could show. A second set of cases, also found by
 reading, was worked in the same way later. The table gives each case, its
 severity, what was changed, and the test or run that covers it. Bench runs
-are named by their plusargs (see the README). A covering test that does not
-exist yet is marked open.
+are named by their plusargs (see the verification document). A covering test
+that does not exist yet is marked open.
 
 First review
 ------------
@@ -102,19 +102,20 @@ First review
      - high
      - The core is sized from a cell-area estimate and resized from the
        trial placement before it is fixed at RTL freeze.
-     - trial placement's utilization (runs/)
+     - runs P01 to P03 (utilization 56.4% at the first outline, 52.2% at
+       237 x 148.1 um)
    * - R12
      - The described units do not reach 48,000 instances, and W = 48 widens
        the allocation loop.
      - medium
      - W is set within 16 to 48 and within what the allocation loop closes
        at, and the planned size is corrected to the measured count.
-     - first synthesis at W = 16, 32 and 48 (runs/)
+     - run R01 (29,543, 33,692 and 37,774 cells at W = 16, 32 and 48)
    * - R13
      - The ``l2_clk`` pin collided with the index list's span.
      - low
      - ``l2_clk`` enters west of the index list.
-     - trial floorplan's macro and pin check
+     - ``make check-floorplan`` (``l2_clk enters west of the index list``)
 
 Second review
 -------------

@@ -1,0 +1,121 @@
+Verification
+============
+
+The testbench ``tb/bergelmir_wp_tb.sv`` drives every port of the block and
+checks every output in every cycle against the reference model
+``model/packer_model.sv``. Both were written from the interface specification
+alone. The model is untimed: it places patches one at a time by the lookup and
+allocation rules, so it predicts every lane, beat and record. Idle closes,
+flushes and the wave boundary at which a configuration change lands depend on
+timing that the specification bounds but does not fix, so the bench takes
+them from what it observes and checks each against its stated window.
+
+You run the bench under the sign-off command, which builds it with Verilator
+and runs it once for each entry of ``plusargs`` in ``design.json``::
+
+    make bench
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - run
+     - what it checks
+     - review findings
+   * - ``test=workload``
+     - sustained full rate without sharing, shader launch always ready;
+       prints the intake rate, cycles a wave and the worst release latency,
+       and gives the activity for power
+     - R4
+   * - ``test=sharing``, two seeds
+     - quad strips of pitch 2 and 3, grids of row pitch 16 to 256, heavy
+       reuse, bank conflicts and bank losers, a sweep that hits all 512 table
+       entries through the table, evictions one to five patches ahead, table
+       hits right behind a fit, idle and flush close
+     - R1, R2, R3, S3
+   * - ``test=backpressure``
+     - shader-launch stalls of 8 in every 64 cycles at full rate (the rate must
+       stay 4 points a cycle), random stalls, all 16 tags in use
+     - S2
+   * - ``test=dones``
+     - dones back to back, reversed and random, a done on the edge of beat 3,
+       bad and repeated dones, patch limit 1 with dones in consecutive cycles,
+       malformed counts with the counters read by snapshot
+     - R4, S1
+   * - ``test=closes``
+     - no wave without traffic, a flush with no open wave, idle close at its
+       exact boundary, flushes and merged flushes, configuration changes in
+       mid-traffic
+     - R2, R6, R9
+   * - ``test=resets``, two seeds
+     - each reset alone in mid-traffic, a transfer in the first cycle after
+       each, dones during the reset and its synchronizer tail, the
+       configuration kept across an L2 reset, reload time, overlapping resets
+       in both orders, the scan-mode reset bypass
+     - R5, R7, R8
+   * - ``test=requests``
+     - configuration, flush and snapshot requests during an L2 reset, and
+       ``cfg_clk`` stopped across the reset's release
+     - R5, R7
+   * - ``test=ahb``
+     - every register and reset value, wait states, each ERROR case, read
+       right after write, IDLE and BUSY transfers, ``ahb_hready`` low
+     - R5
+   * - ``test=random``, two seeds
+     - mixed traffic with configuration writes, flushes, stalls, dones and
+       malformed headers
+     - R1, R2, R6
+
+Results
+-------
+
+At commit ``4e481e1`` (``signoff run signoff/bergelmir_wp.toml --only
+lock,design,bench,mutants,coverage``) all twelve runs pass in about 4 s of
+simulation. The workload run gives 4.000 points a cycle, 8.000 cycles a wave,
+a worst release latency of 3 cycles and a share rate of 0. The grid workload
+of the sharing run shares 45.7% of its points. Coverage is 100% of lines
+(676) and branches (255).
+
+The mutant check catches 28 of 30 mutants over all modules and 20 of 20 in
+control logic with the default draw, 28 and 19 with ``--seed 2``, and 29 and
+18 with ``--seed 3``.
+
+Surviving mutants
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no test catches it
+   * - a counter's clock-gate enable stuck at 1
+     - the counter then adds zero in idle cycles, which changes no output
+   * - the wave buffer's write enable stuck at 1 during reads
+     - each beat is written before it is read, read exactly once and written
+       again before its tag is reused, so the extra write changes no output
+   * - a lane-map bank's read-hit stuck at 1 (seed 2)
+     - only delays a parked write by one cycle; the bank's next write is two
+       cycles later, so no output changes (by reasoning, not proved)
+   * - the reload term of the L2 configuration copy inverted or stuck at 0
+       (seeds 2 and 3)
+     - the copy then follows the link a round earlier or later; the
+       specification bounds only the latest time, so no test can fail on it.
+       This is a weakness of the specification, not of the bench
+   * - bit 26 of the WAVES counter stuck (seed 2)
+     - needs 2^26 waves, beyond a short run
+   * - the snapshot's load term inverted (seed 3)
+     - open: the mid-traffic snapshot step does not catch it yet
+   * - an index-list bank's write enable stuck at 1 (seed 3)
+     - probably rewrites the word already there (by reasoning, not proved)
+
+Not covered by the bench
+------------------------
+
+Counter wrap at 2^32, scan shift (covered by the project's scan check on the
+netlist, ``make check-scan``), the exact cycle at which a configuration lands
+(only its window is checked), and findings R10 to R13, which concern the
+physical design and are covered by runs.
