@@ -8,6 +8,7 @@ SIGNOFF_OUT := build/signoff
 all: ci
 
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
 
 # bench and function checks on the RTL
@@ -26,6 +27,10 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)/ci
+
+# Whole sign-off from a clean checkout: flow to GDS, the command and the own checks
+signoff: flow-final
+	scripts/signoff_all.sh
 
 clean:
 	rm -rf build/*

@@ -84,7 +84,9 @@ set_output_delay {*}$l2_outside -max 555 [get_ports {scan_out[*]}]
 set_output_delay {*}$l2_outside -min 0 [get_ports {scan_out[*]}]
 
 # South: L2 reset
-set_input_delay {*}$l2_outside 0 [get_ports l2_rst_n]
+# The reset has no budget at the port, so its delay counts from the clock's source edge and the
+# tree's mean arrival does not eat into the bound below.
+set_input_delay 0 -clock l2_clk [get_ports l2_rst_n]
 
 # Bound the L2 reset
 # l2_rst_n is asserted at any time and released through the synchronizer, so its paths (the

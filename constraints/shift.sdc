@@ -73,7 +73,9 @@ set_max_delay 1000 -ignore_clock_latency -from [concat $l2_inputs $ahb_inputs]
 set_max_delay 1000 -ignore_clock_latency -to [concat $l2_outputs $ahb_outputs]
 
 # South: L2 reset
-set_input_delay {*}$l2_outside 0 [get_ports l2_rst_n]
+# The reset has no budget at the port, so its delay counts from the clock's source edge and the
+# tree's mean arrival does not eat into the bound below.
+set_input_delay 0 -clock l2_clk [get_ports l2_rst_n]
 
 # Bound the L2 reset
 # l2_rst_n stays asynchronous at the chip's pins in test as well, so its paths (the synchronizer's

@@ -1,0 +1,80 @@
+# Bergelmir-WP back-end flow
+# Included after flow/flow.mk, whose keys, stage macro and settings it uses.
+
+BACKEND_COMMON = $(FLOW_COMMON) flow/backend.tcl
+KLAYOUT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x128.lef fakeregfile_128x64.lef fakeram7_64x256.lef)
+KLAYOUT_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/, asap7sc7p5t_28_L_220121a.gds \
+	asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+# Scan stitching
+$(FLOW_KEYS)/scan_stitch.key: $(FLOW_BUILD)/placed.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(call flow_key,$^,scan_stitch)
+
+$(FLOW_BUILD)/scan_stitch.odb: $(FLOW_KEYS)/scan_stitch.key
+	$(call flow_stage,scan_stitch)
+	@grep "^scan:" $(FLOW_LOGS)/scan_stitch.log
+
+# Clock tree and repair
+$(FLOW_KEYS)/cts.key: $(FLOW_BUILD)/scan_stitch.odb flow/cts.tcl $(BACKEND_COMMON) FORCE
+	$(call flow_key,$^,cts)
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_KEYS)/cts.key
+	$(call flow_stage,cts)
+	@cat $(FLOW_BUILD)/reports/cts_tree_summary.txt $(FLOW_BUILD)/reports/cts_summary.txt
+
+# Global route
+$(FLOW_KEYS)/global_route.key: $(FLOW_BUILD)/cts.odb flow/global_route.tcl $(BACKEND_COMMON) FORCE
+	$(call flow_key,$^,global_route)
+
+$(FLOW_BUILD)/global_route.odb: $(FLOW_KEYS)/global_route.key
+	$(call flow_stage,global_route)
+	@cat $(FLOW_BUILD)/reports/global_route_summary.txt
+
+# Detailed route and fill
+$(FLOW_KEYS)/detail_route.key: $(FLOW_BUILD)/global_route.odb flow/detail_route.tcl flow/platform.tcl FORCE
+	$(call flow_key,$^,detail_route)
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_KEYS)/detail_route.key
+	$(call flow_stage,detail_route)
+	@grep "^route:" $(FLOW_LOGS)/detail_route.log
+
+# Stream out
+# The fakeram and fakeregfile abstracts have no layout, so their empty cells are allowed.
+$(FLOW_KEYS)/gds.key: $(FLOW_BUILD)/final.def $(KLAYOUT_LEFS) $(KLAYOUT_GDS) FORCE
+	$(call flow_key,$^,gds)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_KEYS)/gds.key
+	@echo "flow: gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(FLOW_BUILD)/klayout.lyt \
+		--lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_BUILD) > $(FLOW_LOGS)/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=bergelmir_wp -rd in_def=$(FLOW_BUILD)/final.def \
+		-rd in_files="$(KLAYOUT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@.part \
+		-rd tech_file=$(FLOW_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_LOGS)/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/gds.log; echo "flow: gds failed, see $(FLOW_LOGS)/gds.log"; exit 1; }
+	@mv $@.part $@
+
+# Routed timing, one corner a session
+$(FLOW_KEYS)/route_report.key: $(FLOW_BUILD)/final.odb flow/route_report.tcl $(BACKEND_COMMON) FORCE
+	$(call flow_key,$^,route_report)
+
+$(FLOW_BUILD)/reports/route_slow_summary.txt $(FLOW_BUILD)/reports/route_fast_summary.txt &: $(FLOW_KEYS)/route_report.key
+	@echo "flow: route_report"
+	@for corner in slow fast; do \
+		FLOW_CORNER=$$corner $(OPENROAD) flow/route_report.tcl > $(FLOW_LOGS)/route_report_$$corner.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/route_report_$$corner.log; echo "flow: route_report failed at $$corner"; exit 1; }; \
+	done
+	@cat $(FLOW_BUILD)/reports/route_slow_summary.txt $(FLOW_BUILD)/reports/route_fast_summary.txt
+
+# Stage targets
+flow-scan-stitch: $(FLOW_BUILD)/scan_stitch.odb
+flow-cts: $(FLOW_BUILD)/cts.odb
+flow-global-route: $(FLOW_BUILD)/global_route.odb
+flow-detail-route: $(FLOW_BUILD)/final.odb
+flow-gds: $(FLOW_BUILD)/final.gds
+flow-route-report: $(FLOW_BUILD)/reports/route_slow_summary.txt
+flow-final: flow-gds flow-route-report
+
+.PHONY: flow-scan-stitch flow-cts flow-global-route flow-detail-route flow-gds flow-route-report flow-final

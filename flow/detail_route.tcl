@@ -1,0 +1,33 @@
+# Detailed route and fill
+
+source flow/platform.tcl
+read_db $build/global_route.odb
+set reports $build/reports
+
+# Route on eight threads
+# Detailed routing is the one stage that takes more than the flow's four threads.
+set_thread_count 8
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/detail_route_drc.rpt -save_guide_updates -verbose 1
+write_stage route
+
+# Check the routing
+set violations 0
+if {[file exists $reports/detail_route_drc.rpt]} {
+    set channel [open $reports/detail_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+puts "route: $violations router violations"
+check_antennas -report_file $reports/detail_route_antennas.rpt
+
+# Fill the rows
+# Plain fillers only, since decap cells placed after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# Write the final views
+write_stage final
+write_def $build/final.def
+write_verilog $build/final.v

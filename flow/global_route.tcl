@@ -1,0 +1,56 @@
+# Global route
+
+source flow/platform.tcl
+source flow/backend.tcl
+read_corner_views slow fast
+read_db $build/cts.odb
+restrict_cells
+set_layer_parasitics
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set reports $build/reports
+
+# Route signals on M2 to M7
+# M1 holds the cell pins and rails, and M8 and M9 carry only the supply grid. The clock stays on
+# M4 and above, as its wire estimate assumed.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route without overflow
+# Without -allow_congestion the router stops on any overflow that it cannot resolve.
+global_route -congestion_iterations 50 -congestion_report_file $reports/global_route_congestion.rpt -verbose
+
+# Report the first route
+estimate_parasitics -global_routing
+report_figures global_route_first {slow fast}
+
+# Check antennas
+# The kit's technology LEF carries no antenna rules and the library no diode, so there is nothing
+# for repair_antennas to do. The check stays to catch a changed LEF.
+check_antennas -report_file $reports/global_route_antennas.rpt
+
+# Repair with the routed estimate
+# The routed clock nets arrive later and spread wider than the placement estimate, which opens hold
+# misses between chain neighbours on different branches. The repairs are routed incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+restrict_cells
+repair_timing -hold -hold_margin 7 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
+
+# Report with the routed estimate
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/global_route_setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/global_route_hold_fast.txt
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 > $reports/global_route_worst_slow.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/global_route_electrical.txt
+report_figures global_route {slow fast}
+
+write_stage global_route
