@@ -12,4 +12,7 @@ R01   synthesis     none             not timed   not timed not timed none       
 P01   detail place  223 x 139        −964        −964      not timed 131        none  5,900 um2    p01_trial_placement
 P02   detail place  231 x 144.4      +112        0         not timed not run    none  6,731 um2    p01_trial_placement
 P03   detail place  237 x 148.1      +121        0         not timed not run    none  6,728 um2    p01_trial_placement
+C01   global route  237 x 148.1      −139 (1)    −248      −49 (FF)  0          none  6,692 um2    c01_first_clock_tree
 ===== ============= ================ =========== ========= ========= ========== ===== ============ ======
+
+(1) one reset path to ``sl_valid``, a constraint fault since fixed; every other endpoint met setup.
