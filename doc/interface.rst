@@ -227,7 +227,8 @@ For each wave, let edge S be the later of two edges: the edge that takes its
 wave-done, and the edge on which the last record of the previous wave in
 closing order is driven (``ts_valid`` high after it). The first record of the
 wave is driven on edge S+d, with d at most 5. The design gives d = 3 when
-release is idle at the done. When the done was taken at least three edges
+release is idle at the done, that is, when the previous wave's last record was
+driven at least three edges before it (or there is no previous wave). When the done was taken at least three edges
 before the previous wave's last record, d is 1, so released waves follow each
 other at one record per cycle. In every other case d is at most 3. The wave's
 remaining records follow on
@@ -332,7 +333,9 @@ rising edge of ``l2_clk`` after ``l2_rst_n`` rises. While it is asserted:
 The configuration link keeps running during an L2 reset, but the L2 side does
 not act on what it carries. After the synchronizer releases, the L2 side takes
 a fresh copy of the configuration and then raises ``vf_ready``. With
-``cfg_clk`` running this takes at most 24 L2 cycles. The copy holds every
+``cfg_clk`` running this takes at most 24 L2 cycles. While ``cfg_clk`` is
+stopped, ``vf_ready`` may rise only from the round still held on the link, and
+otherwise within 24 L2 cycles of the first ``cfg_clk`` edge after it restarts. The copy holds every
 register write whose wait state ended at least 31 ns before the synchronizer
 released, and a later write follows within the link time. Flush and snapshot
 requests carried by the rounds that the L2 side takes during the reset, or by
