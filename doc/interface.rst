@@ -333,9 +333,10 @@ rising edge of ``l2_clk`` after ``l2_rst_n`` rises. While it is asserted:
 The configuration link keeps running during an L2 reset, but the L2 side does
 not act on what it carries. After the synchronizer releases, the L2 side takes
 a fresh copy of the configuration and then raises ``vf_ready``. With
-``cfg_clk`` running this takes at most 24 L2 cycles. While ``cfg_clk`` is
-stopped, ``vf_ready`` may rise only from the round still held on the link, and
-otherwise within 24 L2 cycles of the first ``cfg_clk`` edge after it restarts. The copy holds every
+``cfg_clk`` running this takes at most 24 L2 cycles. If ``cfg_clk`` is
+stopped, the L2 side can still take the round held on the link. Otherwise
+``vf_ready`` rises within 24 L2 cycles of the first ``cfg_clk`` edge after the
+clock restarts. The copy holds every
 register write whose wait state ended at least 31 ns before the synchronizer
 released, and a later write follows within the link time. Flush and snapshot
 requests carried by the rounds that the L2 side takes during the reset, or by
