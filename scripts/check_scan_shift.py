@@ -11,6 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import cell_models
+import check_report
 from netlist import Netlist, NetlistError
 
 KEY = "scan_chains"
@@ -20,26 +21,10 @@ INVERTING_CELLS = re.compile(r"^(INV|CKINV)")
 LATCH_CELLS = re.compile(r"^(DLL|DHL)")
 SIMULATION_SECONDS = 600
 
-started = time.time()
-failures = []
-
-
-def progress(message):
-    print(f"[{time.time() - started:6.1f} s] {message}", flush=True)
-
-
-def result(ok, message):
-    print(f"{'pass' if ok else 'FAIL'}  {KEY}: {message}", flush=True)
-    if not ok:
-        failures.append(message)
-
-
-def finish():
-    if failures:
-        print(f"check-scan: FAIL ({len(failures)} failures)")
-        sys.exit(1)
-    print("check-scan: PASS")
-    sys.exit(0)
+report = check_report.Report("check-scan", KEY)
+progress = report.progress
+result = report.result
+finish = report.finish
 
 
 def stop(message):

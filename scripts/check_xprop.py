@@ -11,30 +11,15 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import cell_models
+import check_report
 
 KEY = "xprop_outputs"
 SIMULATION_SECONDS = 300
 
-started = time.time()
-failures = []
-
-
-def progress(message):
-    print(f"[{time.time() - started:6.1f} s] {message}", flush=True)
-
-
-def result(ok, message):
-    print(f"{'pass' if ok else 'FAIL'}  {KEY}: {message}", flush=True)
-    if not ok:
-        failures.append(message)
-
-
-def finish():
-    if failures:
-        print(f"check-xprop: FAIL ({len(failures)} failures)")
-        sys.exit(1)
-    print("check-xprop: PASS")
-    sys.exit(0)
+report = check_report.Report("check-xprop", KEY)
+progress = report.progress
+result = report.result
+finish = report.finish
 
 
 class ModelError(Exception):
