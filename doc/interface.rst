@@ -32,7 +32,7 @@ east     ``ts_valid``                  out   1       patch record, no back-press
 east     ``ts_record``                 out   192     patch record
 south    ``cfg_clk``                   in    1       configuration clock (HCLK)
 south    ``ahb_hresetn``               in    1       AHB-Lite reset (HRESETn)
-south    ``ahb_hsel`` ... ``ahb_hready`` in        AHB-Lite slave inputs
+south    AHB-Lite inputs               in    52      slave inputs, listed below
 south    ``ahb_hreadyout``             out   1       HREADYOUT
 south    ``ahb_hresp``                 out   1       HRESP
 south    ``ahb_hrdata``                out   32      HRDATA
@@ -44,7 +44,7 @@ south    ``scan_in``                   in    16      scan chain inputs
 south    ``scan_out``                  out   16      scan chain outputs
 ======== ============================= ===== ======= ==========================================
 
-The AHB-Lite inputs are ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+The AHB-Lite slave inputs are ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
 ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]`` and ``ahb_hready``.
 
 Every output is driven by a register. The three handshake outputs
@@ -208,14 +208,14 @@ wave's done has been taken and the previous wave's records have all been sent.
 Records are sent at one per cycle, with ``ts_valid`` high in each cycle that
 carries a record. ``ts_valid`` has no back-pressure.
 
-=============== ======= ===========================================
-bits            width   field
-=============== ======= ===========================================
-39 to 0         40      the patch's header, unchanged
-43 to 40        4       wave tag
-44+5k+4 to 44+5k 5      lane of point k, k = 0 to 3
-64+32k+31 to 64+32k 32  index of point k, k = 0 to 3
-=============== ======= ===========================================
+==================== ======= ===========================================
+bits                 width   field
+==================== ======= ===========================================
+39 to 0              40      the patch's header, unchanged
+43 to 40             4       wave tag
+44+5k+4 to 44+5k     5       lane of point k, k = 0 to 3
+64+32k+31 to 64+32k  32      index of point k, k = 0 to 3
+==================== ======= ===========================================
 
 The lane and index fields of points at or above the patch's count are zero.
 For a malformed header the count is taken as four.

@@ -61,7 +61,7 @@ The test command, which CI runs, is:
 It runs `signoff` on the lock, the design description, the bench, coverage,
 mutants and the locked goals, and beside it the flow through placement with its
 constraint, macro and supply checks, `signoff run --early` on the placed
-database, and the floorplan and scan check. It takes about 30 minutes on 15
+database, and the floorplan and scan check. It took 23 minutes on 15
 cores. `make signoff` rebuilds every result from a clean checkout to GDS and
 runs the whole sign-off and the project's own checks (`make checks`); a miss of
 an own check passes only when its key is listed in `signoff/pending`.
