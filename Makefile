@@ -24,6 +24,7 @@ coverage:
 # CI: function checks beside the flow through placement
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	signoff run $(SIGNOFF_CONFIG) --only size --out $(SIGNOFF_OUT)/size
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)/ci

@@ -38,6 +38,7 @@ run record in `runs/` states.
 | utilization | 54% | 52.2% placed | P03 |
 | outline | 1.6:1, long edges north and south | 237 x 148.1 um core | P03 |
 | cells | about 48,000 planned | 37,774 synthesized, 42,722 placed | R01, P03 |
+| size check | 1.5 times the locked 96,000 | 34,228 logic cells, passes | `signoff --only size` |
 | clock insertion at SS | 350 ps | 401 ps, **open** | C01 |
 | clock skew at SS | 80 ps | 127 ps, **open** | C01 |
 | hold buffers | under 8% of cell area | 5.6% | C01 |
