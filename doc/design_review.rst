@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and kept
-only the faults they could show. A second set of cases, also found by
+The plan was reviewed before design work, with only the requirements and the
+plan as input. The review worked concrete cases through it and kept only the
+faults that a case could show. A second set of cases, also found by
 reading, was worked in the same way later. The table gives each case, its
 severity, what was changed, and the test or run that covers it. Bench runs
 are named by their plusargs (see the verification document). A covering test
