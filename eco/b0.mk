@@ -29,7 +29,8 @@ $(B0_BUILD)/a0.spef: $(B0_KEYS)/a0_spef.key
 	$(call b0_step,a0_spef,EXTRACT_DB=$(B0_START)/final.odb EXTRACT_SPEF=$@,eco/extract.tcl)
 
 # ECO on the routed database
-$(B0_KEYS)/eco.key: $(B0_START)/final.odb $(B0_BUILD)/a0.spef eco/b0.tcl $(BACKEND_COMMON) constraints/b0_func.sdc FORCE
+$(B0_KEYS)/eco.key: $(B0_START)/final.odb $(B0_BUILD)/a0.spef eco/b0.tcl flow/eco_common.tcl flow/finish.tcl \
+		$(BACKEND_COMMON) constraints/b0_func.sdc FORCE
 	@mkdir -p $(B0_KEYS)
 	$(call flow_key,$^,eco $(DETAIL_ROUTE_PASSES))
 
@@ -79,7 +80,7 @@ check-data-slew-bad:
 	@BASE_DB=$(CHECK_DB) BAD_DB=$(CASES_BUILD)/weak_drivers.odb $(CHECK_OPENROAD) tests/cases/weak_drivers.tcl \
 		> $(CHECK_LOGS)/weak_drivers.log 2>&1 || { tail -5 $(CHECK_LOGS)/weak_drivers.log; exit 1; }
 	$(call expect_failure,check-data-slew-bad,CHECK_DB=$(CASES_BUILD)/weak_drivers.odb CHECK_SDC=$(CHECK_SDC) \
-		DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT) CHECK_OUT=$(CASES_BUILD)/data_slew $(CHECK_OPENROAD) scripts/check_data_slew.tcl,^FAIL  data_slew: [1-9],the drivers of the longest data nets swapped for the weakest buffer)
+		DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT) CHECK_OUT=$(CASES_BUILD)/data_slew $(CHECK_OPENROAD) scripts/check_data_slew.tcl,^FAIL  data_slew: [1-9],twenty buffers of the widest data nets swapped for the weakest buffer)
 
 # Touched-instance check on a layout with a twentieth of the cells moved
 check-touched-bad:

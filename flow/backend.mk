@@ -41,7 +41,7 @@ $(FLOW_BUILD)/route.odb: $(FLOW_KEYS)/detail_route.key
 	@grep "^route:" $(FLOW_LOGS)/detail_route.log
 
 # Repair on the routed database
-$(FLOW_KEYS)/eco.key: $(FLOW_BUILD)/route.odb flow/eco.tcl $(BACKEND_COMMON) FORCE
+$(FLOW_KEYS)/eco.key: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_common.tcl flow/finish.tcl $(BACKEND_COMMON) FORCE
 	$(call flow_key,$^,eco $(DETAIL_ROUTE_PASSES))
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_KEYS)/eco.key
@@ -49,9 +49,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_KEYS)/eco.key
 	@grep "^eco:" $(FLOW_LOGS)/eco.log
 
 # Fill and final views
-# The routed repair is left out of the path until it routes its changes cleanly: its detailed
-# route of run F02 rerouted the whole block and stood at 898,365 violations a third of the way in.
-$(FLOW_KEYS)/fill.key: $(FLOW_BUILD)/route.odb flow/fill.tcl flow/platform.tcl FORCE
+$(FLOW_KEYS)/fill.key: $(FLOW_BUILD)/eco.odb flow/fill.tcl flow/finish.tcl flow/platform.tcl FORCE
 	$(call flow_key,$^,fill)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_KEYS)/fill.key

@@ -1,62 +1,100 @@
 # Routed-database repair
+#
+# On the routed and extracted layout: clock pins with slow edges get a buffer, the earliest clock
+# branches get delay buffers, data nets are repaired to 100 ps, then setup at SS and hold at FF.
+# The changes are legalized alone and routed incrementally; untouched nets keep their wires.
 
 source flow/platform.tcl
 source flow/backend.tcl
+source flow/eco_common.tcl
+source flow/finish.tcl
+set start_db [expr {[info exists ::env(ECO_START_DB)] ? $::env(ECO_START_DB) : "$build/route.odb"}]
 read_corner_views slow fast
-read_db $build/route.odb
+read_db $start_db
 restrict_cells
 set_layer_parasitics
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 set reports $build/reports
+file mkdir $reports
 set block [ord::get_db_block]
+set summary $reports/eco_summary.txt
+file delete $summary
+
+# Name nets apart from instances
+# The extraction's internal nodes of a net named like an instance read back as that instance's
+# pins (STA-1652 on the clock stage's delay nets), which loses their wires.
+puts "eco: [name_nets_apart] nets renamed apart from instances"
 
 # Extract the routed parasitics
-# The extraction reaches the timer only through a SPEF. Both corners read the same one, since the
-# platform's rules have a single corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_input.spef
-read_spef -corner slow $build/eco_input.spef
-read_spef -corner fast $build/eco_input.spef
+eco_read_spef $build/eco_input.spef
+
+# Read the constraints after the extracted wires
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks as
+# it is read. Read after the wires, it picks the register that sign-off picks on this layout.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 report_figures eco_before {slow fast}
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.txt
+set before [eco_record_cells]
+set time_scale [expr {[sta::unit_scale time] / 1e-12}]
+set mean_before [mean_clock_arrival l2_clk slow]
 
-# Record the cells before the edits
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+eco_start_route
+eco_report_state eco start $summary 100
+set_max_transition 150 [current_design]
+eco_estimate_changes $build/eco_input.spef
+
+# Give the driver's input pin of a net: a buffer's A or a clock gate's CLK
+proc driver_input {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+            if {[$inst findITerm $pin] ne "NULL"} {
+                return [$inst findITerm $pin]
+            }
+        }
+    }
+    return ""
 }
 
+# Give an instance's place in microns
+proc place_of {inst} {
+    lassign [$inst getLocation] x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 
 # Buffer register clock pins with slow edges
 # The tree builder hung a few registers on long branch stubs, whose edge at the pin exceeded the
-# 60 ps clock-pin limit at TT (147 ps in run F01). Each such pin gets a buffer beside it, which
-# costs that register about 15 ps of latency. 80 ps at SS stands for 60 ps at TT.
+# 60 ps clock-pin limit at TT (147 ps in run F01, 101 to 115 ps at SS on four pins in run F02).
+# Each such pin gets a strong buffer of its own at the driver of its net, which drives the stub
+# alone. 80 ps at SS stands for 60 ps at TT.
 set clock_pin_slew 80.0
-set time_scale [expr {[sta::unit_scale time] / 1e-12}]
 set sharpened 0
-set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 foreach pin [all_registers -clock_pins] {
     set slew [expr {[get_property $pin slew_max] * $time_scale}]
     if {$slew <= $clock_pin_slew} {
         continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    set buffer [odb::dbInst_create $block $clock_buffer clock_pin_buffer_$sharpened]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_pin_buffer_${sharpened}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$iterm getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm disconnect
-    $iterm connect $net
+    set driver [driver_input [[sta::sta_to_db_pin $pin] getNet]]
+    set location [place_of [[sta::sta_to_db_pin $pin] getInst]]
+    if {$driver ne ""} {
+        set location [place_of [$driver getInst]]
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin -location $location \
+        -buffer_name clock_pin_buffer -net_name clock_pin_buffer_net
     puts [format "eco: clock pin %s at %.1f ps, buffered" [get_full_name $pin] $slew]
     incr sharpened
 }
-global_connect
+puts "eco: $sharpened clock pins buffered"
+
+# Read the extracted wires again after each clock change
+# insert_buffer estimates every net that it touches, the tree nets above the new buffers too, and
+# a placement estimate of a routed trunk put the latest sinks 50 ps later than its extraction. The
+# tree nets keep their extraction, in which the new buffer's input reads as a pin without wire.
+eco_estimate_changes $build/eco_input.spef
 
 # Delay the earliest clock branches
 # Skew counts over every sink, macro clock pins included. Each branch whose sinks all arrive
@@ -65,7 +103,6 @@ global_connect
 # same latest arrival. The late tail is left alone, since only a new tree moves it.
 set skew_target 70.0
 set step 12.0
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set delayed 0
 set latest 0.0
 foreach pin [all_registers -clock l2_clk -clock_pins] {
@@ -83,130 +120,87 @@ foreach round {1 2} {
         set earliest [lindex $values 0]
         set count [expr {int(ceil(($floor - $earliest) / $step))}]
         set count [expr {min($count, int(floor(($latest - 5.0 - [lindex $values end]) / $step)))}]
-        if {$count < 1} {
+        set driver [driver_input $net]
+        if {$count < 1 || $driver eq ""} {
             continue
         }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set inst [$iterm getInst]
-                set driver [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-            }
-        }
-        if {$driver eq "" || $driver eq "NULL"} {
-            continue
-        }
-        lassign [[$driver getInst] getLocation] x y
+        set driver_pin [get_pins [eco_name_pattern "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+        set location [place_of [$driver getInst]]
         for {set index 0} {$index < $count} {incr index} {
-            set buffer [odb::dbInst_create $block $delay_master clock_eco_delay_$delayed]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set delay_net [odb::dbNet_create $block clock_eco_delay_${delayed}_net]
-            $delay_net setSigType CLOCK
-            [$buffer findITerm A] connect [$driver getNet]
-            [$buffer findITerm Y] connect $delay_net
-            $driver disconnect
-            $driver connect $delay_net
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $driver_pin -location $location \
+                -buffer_name clock_eco_delay -net_name clock_eco_delay_net
             incr delayed
         }
         puts [format "eco: round %d, branch %s at %.1f to %.1f ps, %d delay buffers" \
             $round [$net getName] $earliest [lindex $values end] $count]
     }
     puts [format "eco: round %d, branches below %.1f ps delayed, %d buffers so far" $round $floor $delayed]
+    eco_estimate_changes $build/eco_input.spef
 }
-global_connect
+lassign [sink_arrivals l2_clk] count low five median ninety_five high
+puts [format "eco: l2_clk late arrivals %.1f to %.1f ps after balancing, median %.1f, 5%% at %.1f" \
+    [expr {$low * $time_scale}] [expr {$high * $time_scale}] [expr {$median * $time_scale}] \
+    [expr {$five * $time_scale}]]
 
-# Repair data nets to 100 ps on the extraction
+# Record the shift of the port budgets
+# The budgets stay counted from the register that was nearest the mean arrival before the delay
+# buffers; sign-off counts them from the one nearest the mean after, which arrives later by about
+# the mean's shift. Input hold is then that much better at sign-off and output hold that much worse.
+set mean_after [mean_clock_arrival l2_clk slow]
+puts [format "eco: l2_clk mean arrival at SS %.1f ps before the clock changes, %.1f ps after" \
+    $mean_before $mean_after]
+
+# Free the test controls
+# Under case analysis scan_en and scan_mode are constants, which repair_design leaves alone, and
+# the scan paths, which shift mode times with hold uncertainty of its own, would not be repaired
+# for hold.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# Repair the data nets to 100 ps
+# B0's data-net limit, so that A0 meets its 150 ps with room and B0 starts near its own target.
+lassign [eco_clock_tree] tree_nets tree_cells
+set slew_target 95.0
 set_max_transition 100 [current_design]
+lassign [eco_upsize_drivers $slew_target $tree_nets] upsized left
+puts "eco: $upsized slow nets mended by a larger driver, $left left"
+puts "eco: [eco_split_wires $slew_target $tree_nets] slow wires split by a buffer"
 repair_design -slew_margin 5
 set_max_transition 150 [current_design]
 
-# Repair setup with SLVT allowed
+# Repair setup at SS with SLVT allowed
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
-
-# Repair hold with LVT buffers
 restrict_cells
+
+# Give the scan inputs a hold margin of their own
+# Shift mode takes its own register as the scan ports' clock reference, which sign-off put 11 ps
+# earlier at FF than the functional mode's (B0 trial on run F01's database). The scan inputs are
+# repaired as if they arrived 15 ps earlier.
+set_input_delay -15 -min -add_delay {*}[at_mean_arrival l2_clk] [get_ports {scan_in[*]}]
+
+# Repair hold at FF
+# The 5 ps margin on the SDC's 5 ps uncertainty covers the routing of the new buffers and leaves
+# B0, with 10 ps of uncertainty, few endpoints to mend.
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+eco_report_state eco repaired $summary 100
+set_max_transition 150 [current_design]
 
-# Legalize only what the repair added or resized
-# Every cell that kept its master and place is locked, so that routed cells stay where they are.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# Unroute the nets of every changed cell
-set added 0
-set resized 0
-set moved 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        incr added
-    } else {
-        lassign [dict get $before $name] master x y
-        if {$master ne [[$inst getMaster] getName]} {
-            incr resized
-        } elseif {[list $x $y] ne [$inst getLocation]} {
-            incr moved
-        } else {
-            continue
-        }
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [lsearch {SIGNAL CLOCK} [$net getSigType]] >= 0} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-set removed [expr {[dict size $before] - ([llength [$block getInsts]] - $added)}]
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set line [format "eco: %d cells added, %d resized, %d moved, %d removed; %d nets to route again" \
-    $added $resized $moved $removed [dict size $nets]]
+# Legalize the new and resized cells alone and route their nets
+lassign [eco_sort_changes $before] moving kept added resized
+puts "eco: $added cells added, $resized resized"
+eco_legalize $kept
+set nets [eco_unroute $moving $reports/eco_congestion.rpt]
+set line "eco: $added cells added, $resized resized; $nets nets to route again"
 puts $line
-set channel [open $reports/eco_changes.txt w]
+set channel [open $summary a]
 puts $channel $line
 close $channel
-# Route globally again
-# The incremental router left guides that missed the pins of some changed nets (DRT-0218 in run
-# F02), so every net gets fresh guides. Unchanged nets keep their wires.
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.25
-global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
-
-# Route the changed nets
-set_thread_count 12
-detailed_route -output_drc $reports/eco_route_drc.rpt -save_guide_updates -verbose 1 \
-    -droute_end_iter $::env(DETAIL_ROUTE_PASSES)
-set_thread_count 4
-write_stage eco
-
-# Check the routing
-set violations 0
-if {[file exists $reports/eco_route_drc.rpt]} {
-    set channel [open $reports/eco_route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
+if {[info exists ::env(ECO_SKIP_ROUTE)]} {
+    write_stage eco_placed
+    puts "eco: detailed route skipped (ECO_SKIP_ROUTE)"
+    exit
 }
+set violations [eco_detail_route eco 12 $reports/eco_route_drc.rpt]
 puts "eco: $violations router violations"
+write_stage eco

@@ -86,9 +86,10 @@ while {[llength $queue]} {
 puts "[dict size $clock_nets] clock nets with [dict size $clock_pins] pins"
 check_result data_slew [expr {[dict size $clock_nets] > 2}] "clock tree traced from the clock ports"
 
-# List the pins over the limit
-# The limit is set on the design alone, so the report gives every pin whose slew exceeds it.
-set_max_transition $limit [current_design]
+# List the pins over 100 ps or the limit, whichever is lower
+# The bound is set on the design alone, so the report gives every pin whose slew exceeds it.
+set listed [expr {min(100.0, $limit)}]
+set_max_transition $listed [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 1
 set text [sta::redirect_string_end]
@@ -120,7 +121,7 @@ foreach entry $clock_over {
     puts $channel "clock\t[lindex $entry 1]\t[lindex $entry 0]"
 }
 close $channel
-puts "pins over $limit ps written to $::env(CHECK_OUT)/data_slew.tsv"
+puts "pins over $listed ps written to $::env(CHECK_OUT)/data_slew.tsv"
 
 # Count the pins
 proc count_over {entries bound} {
