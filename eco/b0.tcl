@@ -2,8 +2,8 @@
 #
 # On A0's routed database, with B0's constraints (10 ps of hold uncertainty on l2_clk) and its
 # 100 ps limit on data nets: larger drivers and split wires for slow data nets, repair_design,
-# setup at SS and hold at FF. The clock tree is held, the changes are legalized alone and routed
-# incrementally; untouched nets keep their wires.
+# setup at SS and hold at FF. The clock tree is held, the changes are legalized alone, the changed
+# nets get new global routes and the block is routed again in detail.
 
 source flow/platform.tcl
 source flow/backend.tcl
@@ -120,7 +120,7 @@ dict for {name master} $tree_cells {
 }
 
 # Route the changed nets
-puts "b0: [eco_unroute $moving $reports/b0_congestion.rpt] nets to route again"
+puts "b0: [eco_unroute $moving $reports/b0_congestion.rpt] nets with changed pins"
 write_stage eco_placed
 set violations [eco_detail_route b0 8 $reports/b0_route_drc.rpt]
 puts "b0: $violations router violations"

@@ -2,7 +2,8 @@
 #
 # On the routed and extracted layout: clock pins with slow edges get a buffer, the earliest clock
 # branches get delay buffers, data nets are repaired to 100 ps, then setup at SS and hold at FF.
-# The changes are legalized alone and routed incrementally; untouched nets keep their wires.
+# The changes are legalized alone; the changed nets get new global routes and the block is routed
+# again in detail.
 
 source flow/platform.tcl
 source flow/backend.tcl
@@ -97,10 +98,14 @@ puts "eco: $sharpened clock pins buffered"
 eco_estimate_changes $build/eco_input.spef
 
 # Delay the earliest clock branches
-# Skew counts over every sink, macro clock pins included. Each branch whose sinks all arrive
-# earlier than the latest sink less the skew target gets delay buffers ahead of its driver, about
-# 12 ps each at SS, and never past the latest sink. A second round corrects the first against the
-# same latest arrival. The late tail is left alone, since only a new tree moves it.
+# Skew counts over every sink, macro clock pins included. Each clock net whose sinks all arrive
+# earlier than the latest sink less the skew target gets delay buffers, about 12 ps each at SS,
+# and never past the latest sink. A net whose loads are all sinks gets them ahead of its driver;
+# a net that also feeds tree buffers or clock gates gets them on its early sink pins alone, since
+# a delay ahead of its driver would also move every branch below it, which is balanced on its own
+# (run F03's first try delayed such trunks and their leaves both, and the latest sinks went from
+# 347 to 373 ps). A second round corrects the first against the same latest arrival. The late tail
+# is left alone, since only a new tree moves it.
 set skew_target 70.0
 set step 12.0
 set delayed 0
@@ -109,30 +114,80 @@ foreach pin [all_registers -clock l2_clk -clock_pins] {
     set latest [expr {max($latest, [get_property $pin arrival_max_rise] * $time_scale)}]
 }
 set floor [expr {$latest - $skew_target}]
+
+# Count a net's load pins
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 foreach round {1 2} {
     set arrivals [dict create]
+    set sink_pins [dict create]
     foreach pin [all_registers -clock l2_clk -clock_pins] {
         set arrival [expr {[get_property $pin arrival_max_rise] * $time_scale}]
-        dict lappend arrivals [[sta::sta_to_db_pin $pin] getNet] $arrival
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend arrivals $net $arrival
+        dict lappend sink_pins $net [list $arrival $pin]
     }
     dict for {net values} $arrivals {
         set values [lsort -real $values]
-        set earliest [lindex $values 0]
-        set count [expr {int(ceil(($floor - $earliest) / $step))}]
-        set count [expr {min($count, int(floor(($latest - 5.0 - [lindex $values end]) / $step)))}]
-        set driver [driver_input $net]
-        if {$count < 1 || $driver eq ""} {
-            continue
+        set location ""
+        if {[llength $values] == [load_count $net]} {
+            # Every load is a sink: delay the whole net ahead of its driver
+            set earliest [lindex $values 0]
+            set count [expr {int(ceil(($floor - $earliest) / $step))}]
+            set count [expr {min($count, int(floor(($latest - 5.0 - [lindex $values end]) / $step)))}]
+            set driver [driver_input $net]
+            if {$count < 1 || $driver eq ""} {
+                continue
+            }
+            set load [get_pins [eco_name_pattern "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+            set location [place_of [$driver getInst]]
+            set first_cell BUFx2_ASAP7_75t_SL
+            set kind "branch"
+        } else {
+            # The net also feeds the tree: delay only its sinks that arrive early
+            set early {}
+            set late_end 0.0
+            foreach entry [dict get $sink_pins $net] {
+                lassign $entry arrival pin
+                if {$arrival < $floor} {
+                    lappend early $pin
+                    set late_end [expr {max($late_end, $arrival)}]
+                }
+            }
+            if {![llength $early]} {
+                continue
+            }
+            set earliest [lindex $values 0]
+            set count [expr {int(ceil(($floor - $earliest) / $step))}]
+            set count [expr {min($count, int(floor(($latest - 5.0 - $late_end) / $step)))}]
+            if {$count < 1} {
+                continue
+            }
+            set load $early
+            set location [place_of [[sta::sta_to_db_pin [lindex $early 0]] getInst]]
+            set first_cell BUFx4_ASAP7_75t_SL
+            set kind "sinks of"
         }
-        set driver_pin [get_pins [eco_name_pattern "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
-        set location [place_of [$driver getInst]]
+        # The first buffer drives the load; each further one drives the one before
         for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $driver_pin -location $location \
-                -buffer_name clock_eco_delay -net_name clock_eco_delay_net
+            set cell [expr {$index == 0 ? $first_cell : "BUFx2_ASAP7_75t_SL"}]
+            set buffer [insert_buffer -buffer_cell $cell -load_pins $load -location $location \
+                -buffer_name clock_eco_delay -net_name clock_eco_delay_net]
+            if {$kind ne "branch"} {
+                set load [get_pins [eco_name_pattern "[get_full_name $buffer]/A"]]
+            }
             incr delayed
         }
-        puts [format "eco: round %d, branch %s at %.1f to %.1f ps, %d delay buffers" \
-            $round [$net getName] $earliest [lindex $values end] $count]
+        puts [format "eco: round %d, %s %s at %.1f to %.1f ps, %d delay buffers" \
+            $round $kind [$net getName] $earliest [lindex $values end] $count]
     }
     puts [format "eco: round %d, branches below %.1f ps delayed, %d buffers so far" $round $floor $delayed]
     eco_estimate_changes $build/eco_input.spef
@@ -163,6 +218,7 @@ set slew_target 95.0
 set_max_transition 100 [current_design]
 lassign [eco_upsize_drivers $slew_target $tree_nets] upsized left
 puts "eco: $upsized slow nets mended by a larger driver, $left left"
+eco_estimate_changes $build/eco_input.spef
 puts "eco: [eco_split_wires $slew_target $tree_nets] slow wires split by a buffer"
 repair_design -slew_margin 5
 set_max_transition 150 [current_design]
@@ -191,13 +247,13 @@ lassign [eco_sort_changes $before] moving kept added resized
 puts "eco: $added cells added, $resized resized"
 eco_legalize $kept
 set nets [eco_unroute $moving $reports/eco_congestion.rpt]
-set line "eco: $added cells added, $resized resized; $nets nets to route again"
+set line "eco: $added cells added, $resized resized; $nets nets with changed pins"
 puts $line
 set channel [open $summary a]
 puts $channel $line
 close $channel
+write_stage eco_placed
 if {[info exists ::env(ECO_SKIP_ROUTE)]} {
-    write_stage eco_placed
     puts "eco: detailed route skipped (ECO_SKIP_ROUTE)"
     exit
 }

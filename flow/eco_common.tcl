@@ -1,8 +1,9 @@
 # Repairs on a routed database, shared by the flow's routed repair and the B0 stage
 #
 # A round reads the routed database and its extracted wires, opens an incremental global route,
-# edits, legalizes the new and resized cells alone, takes the wires off every net that they touch,
-# closes the incremental route and routes those nets in detail. Untouched nets keep their wires.
+# edits, legalizes the new and resized cells alone, routes the changed nets again globally and then
+# the whole block in detail. Untouched nets keep their global routes; no cell but a new or resized
+# one moves.
 
 # Open the incremental global route
 # The global router follows every net that the repairs change, with the flow's layers and
@@ -286,28 +287,32 @@ proc eco_legalize {kept} {
     check_placement -verbose
 }
 
-# Take the wires off every net of the moving cells and close the incremental global route
-# Their pins are new or have moved, and a net split by a new buffer still has its old wire.
-# Gives the count of nets to route again.
+# Take the wires off and close the incremental global route
+# The nets of the moving cells get new global routes, since their pins are new or have moved and a
+# net split by a new buffer still has its old wire; every other net keeps its global route. The
+# detailed router cannot route new nets among kept wires on this block: run F03's routed repair,
+# which kept the wires of every untouched net, ended the router's first pass at 2.3 million
+# violations and the router then crashed (checkConnectivity break on a net it had not touched). So
+# every signal wire is taken off and the block is routed again in detail from the global routes,
+# as the route stage does. Gives the count of nets with changed pins.
 proc eco_unroute {moving congestion_report} {
-    set rerouted [dict create]
+    set changed [dict create]
     foreach inst $moving {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] 1
             }
-            if {![dict exists $rerouted [$net getName]]} {
-                dict set rerouted [$net getName] 1
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
     global_connect
     global_route -end_incremental -congestion_report_file $congestion_report
-    return [dict size $rerouted]
+    return [dict size $changed]
 }
 
 # Route the changed nets in detail and give the count of router violations
