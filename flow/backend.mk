@@ -49,7 +49,11 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_KEYS)/eco.key
 	@grep "^eco:" $(FLOW_LOGS)/eco.log
 
 # Fill and final views
-$(FLOW_KEYS)/fill.key: $(FLOW_BUILD)/eco.odb flow/fill.tcl flow/finish.tcl flow/platform.tcl FORCE
+# The routed repair (make flow-eco) is out of the path to fill. In run F03 it routed its changes
+# clean, but only by routing the whole block again, which lost 94 ps of setup on the allocation
+# loop (-88.0 ps at SS) and delayed macro clocks into hold misses at FF (-39.2 ps); the detailed
+# route alone had +5.9 ps and -9.6 ps.
+$(FLOW_KEYS)/fill.key: $(FLOW_BUILD)/route.odb flow/fill.tcl flow/finish.tcl flow/platform.tcl FORCE
 	$(call flow_key,$^,fill)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_KEYS)/fill.key
