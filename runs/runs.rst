@@ -23,11 +23,14 @@ C03   global route  237 x 148.1      −332 (2)    not run   −404 (FF) 0      
 C04   global route  237 x 148.1      −121 (2)    not run   −92 (FF)  0          none  7,166 um2    c02_clock_gate_cloning
 F01   GDS           236.95 x 147.96  −28.9       −92.5     −5.5 (FF) 0          2     7,328 um2    f01_first_full_pass
 F02   GDS           236.95 x 147.96  +9.3        0         +1.3 (FF) 0          0     7,438 um2    f02_signoff
+F03   GDS           236.95 x 147.96  +5.9        0         −0.6 (FF) 0          0     7,364 um2    f03_routed_repair
+F03r  routed repair 236.95 x 147.96  −88.0       −421.1    −39 (FF)  0          0     7,570 um2    f03_routed_repair
 ===== ============= ================ =========== ========= ========= ========== ===== ============ ======
 
 (1) one reset path to ``sl_valid``, a constraint fault since fixed; every other endpoint met setup.
 
-F01's and F02's timing is the flow's own routed extraction; the sign-off command's
+F01's to F03's timing is the flow's own routed extraction; F03r is run F03's
+routed repair, routed, which is out of the path to fill; the sign-off command's
 figures for the same database are in its record.
 
 (2) first global route, before any repair, stopped there; after the tree the
