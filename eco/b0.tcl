@@ -2,13 +2,13 @@
 #
 # On A0's routed database, with B0's constraints (10 ps of hold uncertainty on l2_clk) and its
 # 100 ps limit on data nets: larger drivers and split wires for slow data nets, repair_design,
-# setup at SS and hold at FF. The clock tree is held, the changes are legalized alone, the changed
-# nets get new global routes and the block is routed again in detail.
+# setup at SS and hold at FF. The clock tree is held, the changes are legalized alone and the
+# changed nets get new global routes; the detailed route and fill are the flow's routed-repair
+# stages, run in B0's folder.
 
 source flow/platform.tcl
 source flow/backend.tcl
 source flow/eco_common.tcl
-source flow/finish.tcl
 set start_spef $::env(B0_START_SPEF)
 set reports $build/reports
 file mkdir $reports
@@ -31,6 +31,7 @@ eco_read_spef $start_spef
 set ::clock_tree_built 1
 read_sdc constraints/b0_func.sdc
 set before [eco_record_cells]
+set before_nets [eco_record_nets]
 puts "b0: [dict size $before] A0 instances without fill"
 
 # Hold the clock tree
@@ -119,15 +120,7 @@ dict for {name master} $tree_cells {
     [$block findInst $name] setDoNotTouch 0
 }
 
-# Route the changed nets
-puts "b0: [eco_unroute $moving $reports/b0_congestion.rpt] nets with changed pins"
+# Route the changed nets globally
+# flow/eco_route.tcl routes the block in detail and flow/fill.tcl fills it and writes B0's views.
+puts "b0: [eco_unroute $moving $before_nets $reports/b0_congestion.rpt] nets changed"
 write_stage eco_placed
-set violations [eco_detail_route b0 8 $reports/b0_route_drc.rpt]
-puts "b0: $violations router violations"
-
-# Fill, name nets apart from instances and write the final views
-fill_rows
-puts "b0: [name_nets_apart] nets renamed apart from instances"
-write_stage final
-write_def $build/final.def
-write_verilog $build/final.v

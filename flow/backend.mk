@@ -40,20 +40,36 @@ $(FLOW_BUILD)/route.odb: $(FLOW_KEYS)/detail_route.key
 	$(call flow_stage,detail_route)
 	@grep "^route:" $(FLOW_LOGS)/detail_route.log
 
-# Repair on the routed database
-$(FLOW_KEYS)/eco.key: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_common.tcl flow/finish.tcl $(BACKEND_COMMON) FORCE
-	$(call flow_key,$^,eco $(DETAIL_ROUTE_PASSES))
+# Extracted wires of the detailed route, in a session that writes no database
+$(FLOW_KEYS)/eco_spef.key: $(FLOW_BUILD)/route.odb eco/extract.tcl flow/finish.tcl flow/platform.tcl FORCE
+	$(call flow_key,$^,eco_spef)
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_KEYS)/eco.key
+$(FLOW_BUILD)/eco_input.spef: $(FLOW_KEYS)/eco_spef.key
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: eco_spef"
+	@EXTRACT_DB=$(FLOW_BUILD)/route.odb EXTRACT_SPEF=$@ $(OPENROAD) eco/extract.tcl > $(FLOW_LOGS)/eco_spef.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/eco_spef.log; echo "flow: eco_spef failed, see $(FLOW_LOGS)/eco_spef.log"; exit 1; }
+
+# Repair on the routed database, up to its legalized changes and their global routes
+$(FLOW_KEYS)/eco.key: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco_input.spef flow/eco.tcl flow/eco_common.tcl \
+		flow/finish.tcl $(BACKEND_COMMON) FORCE
+	$(call flow_key,$^,eco)
+
+$(FLOW_BUILD)/eco_placed.odb: $(FLOW_KEYS)/eco.key
 	$(call flow_stage,eco)
 	@grep "^eco:" $(FLOW_LOGS)/eco.log
 
+# Detailed route of the repaired database
+$(FLOW_KEYS)/eco_route.key: $(FLOW_BUILD)/eco_placed.odb flow/eco_route.tcl flow/eco_common.tcl flow/platform.tcl FORCE
+	$(call flow_key,$^,eco_route $(ECO_ROUTE_PASSES))
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_KEYS)/eco_route.key
+	$(call flow_stage,eco_route)
+	@grep "^eco_route:" $(FLOW_LOGS)/eco_route.log
+
 # Fill and final views
-# The routed repair (make flow-eco) is out of the path to fill. In run F03 it routed its changes
-# clean, but only by routing the whole block again, which lost 94 ps of setup on the allocation
-# loop (-88.0 ps at SS) and delayed macro clocks into hold misses at FF (-39.2 ps); the detailed
-# route alone had +5.9 ps and -9.6 ps.
-$(FLOW_KEYS)/fill.key: $(FLOW_BUILD)/route.odb flow/fill.tcl flow/finish.tcl flow/platform.tcl FORCE
+# Fill follows the routed repair, which routes only the nets that it changed.
+$(FLOW_KEYS)/fill.key: $(FLOW_BUILD)/eco.odb flow/fill.tcl flow/finish.tcl flow/platform.tcl FORCE
 	$(call flow_key,$^,fill)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_KEYS)/fill.key
@@ -100,11 +116,12 @@ flow-scan-stitch: $(FLOW_BUILD)/scan_stitch.odb
 flow-cts: $(FLOW_BUILD)/cts.odb
 flow-global-route: $(FLOW_BUILD)/global_route.odb
 flow-detail-route: $(FLOW_BUILD)/route.odb
-flow-eco: $(FLOW_BUILD)/eco.odb
+flow-eco: $(FLOW_BUILD)/eco_placed.odb
+flow-eco-route: $(FLOW_BUILD)/eco.odb
 flow-fill: $(FLOW_BUILD)/final.odb
 flow-gds: $(FLOW_BUILD)/final.gds
 flow-route-report: $(FLOW_BUILD)/reports/route_slow_summary.txt
 flow-routed-image: $(FLOW_BUILD)/routed.png
 flow-final: flow-gds flow-route-report flow-routed-image
 
-.PHONY: flow-scan-stitch flow-cts flow-global-route flow-detail-route flow-eco flow-fill flow-gds flow-route-report flow-routed-image flow-final
+.PHONY: flow-scan-stitch flow-cts flow-global-route flow-detail-route flow-eco flow-eco-route flow-fill flow-gds flow-route-report flow-routed-image flow-final

@@ -1,9 +1,14 @@
 # Routed-database repair
 #
-# On the routed and extracted layout: clock pins with slow edges get a buffer, the earliest clock
-# branches get delay buffers, data nets are repaired to 100 ps, then setup at SS and hold at FF.
-# The changes are legalized alone; the changed nets get new global routes and the block is routed
-# again in detail.
+# On the routed and extracted layout: clock pins with slow edges get a buffer, data nets are
+# repaired to 100 ps, then setup at SS and hold at FF. The changes are legalized alone and the
+# changed nets get new global routes; flow/eco_route.tcl routes the block in detail.
+#
+# The clock tree's skew is not repaired here. Run F03's routed repair delayed the earliest branches
+# with 333 buffers (late arrivals 277.3 to 347.2 ps before its route), but the skew counts the macro
+# clock pins, which review finding R10 keeps 25 to 30 ps ahead of their drivers (229.6 to 271.2 ps
+# in run F03), so the register tree's late tail (330.7 ps on gated groups of the slot window) sets
+# the skew whatever the early branches get, and delaying the macros with them cost hold at FF.
 
 source flow/platform.tcl
 source flow/backend.tcl
@@ -25,11 +30,13 @@ file delete $summary
 # pins (STA-1652 on the clock stage's delay nets), which loses their wires.
 puts "eco: [name_nets_apart] nets renamed apart from instances"
 
-# Extract the routed parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_input.spef
-eco_read_spef $build/eco_input.spef
+# Read the routed parasitics
+# They are extracted in a session of their own (eco/extract.tcl), with the nets named apart as
+# here. extract_parasitics orders every wire of the database that it reads and drops the router's
+# patches: run F04's first try extracted in this session, and the router's first pass over the kept
+# wires then counted 888,216 violations by 30% of the block.
+set input_spef $build/eco_input.spef
+eco_read_spef $input_spef
 
 # Read the constraints after the extracted wires
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks as
@@ -39,13 +46,13 @@ read_sdc constraints/func.sdc
 report_figures eco_before {slow fast}
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.txt
 set before [eco_record_cells]
+set before_nets [eco_record_nets]
 set time_scale [expr {[sta::unit_scale time] / 1e-12}]
-set mean_before [mean_clock_arrival l2_clk slow]
 
 eco_start_route
 eco_report_state eco start $summary 100
 set_max_transition 150 [current_design]
-eco_estimate_changes $build/eco_input.spef
+eco_estimate_changes $input_spef
 
 # Give the driver's input pin of a net: a buffer's A or a clock gate's CLK
 proc driver_input {net} {
@@ -73,137 +80,38 @@ proc place_of {inst} {
 # Each such pin gets a strong buffer of its own at the driver of its net, which drives the stub
 # alone. 80 ps at SS stands for 60 ps at TT.
 set clock_pin_slew 80.0
-set sharpened 0
+set slow_pins [dict create]
 foreach pin [all_registers -clock_pins] {
     set slew [expr {[get_property $pin slew_max] * $time_scale}]
-    if {$slew <= $clock_pin_slew} {
-        continue
+    if {$slew > $clock_pin_slew} {
+        dict lappend slow_pins [[sta::sta_to_db_pin $pin] getNet] [list $pin $slew]
     }
-    set driver [driver_input [[sta::sta_to_db_pin $pin] getNet]]
-    set location [place_of [[sta::sta_to_db_pin $pin] getInst]]
+}
+# The pins are listed before any buffer goes in: a buffer re-estimates its net, and the other slow
+# pins of that net then read fast on the estimate (run F04's first try buffered one of three pins
+# of a net at 106 ps and left the two others at 105 and 106 ps). A net's slow pins share a buffer.
+set sharpened 0
+dict for {net entries} $slow_pins {
+    set pins [lmap entry $entries {lindex $entry 0}]
+    set driver [driver_input $net]
+    set location [place_of [[sta::sta_to_db_pin [lindex $pins 0]] getInst]]
     if {$driver ne ""} {
         set location [place_of [$driver getInst]]
     }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin -location $location \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins -location $location \
         -buffer_name clock_pin_buffer -net_name clock_pin_buffer_net
-    puts [format "eco: clock pin %s at %.1f ps, buffered" [get_full_name $pin] $slew]
-    incr sharpened
+    foreach entry $entries {
+        puts [format "eco: clock pin %s at %.1f ps, buffered" [get_full_name [lindex $entry 0]] [lindex $entry 1]]
+        incr sharpened
+    }
 }
 puts "eco: $sharpened clock pins buffered"
 
-# Read the extracted wires again after each clock change
+# Read the extracted wires again after the clock change
 # insert_buffer estimates every net that it touches, the tree nets above the new buffers too, and
 # a placement estimate of a routed trunk put the latest sinks 50 ps later than its extraction. The
 # tree nets keep their extraction, in which the new buffer's input reads as a pin without wire.
-eco_estimate_changes $build/eco_input.spef
-
-# Delay the earliest clock branches
-# Skew counts over every sink, macro clock pins included. Each clock net whose sinks all arrive
-# earlier than the latest sink less the skew target gets delay buffers, about 12 ps each at SS,
-# and never past the latest sink. A net whose loads are all sinks gets them ahead of its driver;
-# a net that also feeds tree buffers or clock gates gets them on its early sink pins alone, since
-# a delay ahead of its driver would also move every branch below it, which is balanced on its own
-# (run F03's first try delayed such trunks and their leaves both, and the latest sinks went from
-# 347 to 373 ps). A second round corrects the first against the same latest arrival. The late tail
-# is left alone, since only a new tree moves it.
-set skew_target 70.0
-set step 12.0
-set delayed 0
-set latest 0.0
-foreach pin [all_registers -clock l2_clk -clock_pins] {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise] * $time_scale)}]
-}
-set floor [expr {$latest - $skew_target}]
-
-# Count a net's load pins
-proc load_count {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
-            incr count
-        }
-    }
-    return $count
-}
-
-foreach round {1 2} {
-    set arrivals [dict create]
-    set sink_pins [dict create]
-    foreach pin [all_registers -clock l2_clk -clock_pins] {
-        set arrival [expr {[get_property $pin arrival_max_rise] * $time_scale}]
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        dict lappend arrivals $net $arrival
-        dict lappend sink_pins $net [list $arrival $pin]
-    }
-    dict for {net values} $arrivals {
-        set values [lsort -real $values]
-        set location ""
-        if {[llength $values] == [load_count $net]} {
-            # Every load is a sink: delay the whole net ahead of its driver
-            set earliest [lindex $values 0]
-            set count [expr {int(ceil(($floor - $earliest) / $step))}]
-            set count [expr {min($count, int(floor(($latest - 5.0 - [lindex $values end]) / $step)))}]
-            set driver [driver_input $net]
-            if {$count < 1 || $driver eq ""} {
-                continue
-            }
-            set load [get_pins [eco_name_pattern "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
-            set location [place_of [$driver getInst]]
-            set first_cell BUFx2_ASAP7_75t_SL
-            set kind "branch"
-        } else {
-            # The net also feeds the tree: delay only its sinks that arrive early
-            set early {}
-            set late_end 0.0
-            foreach entry [dict get $sink_pins $net] {
-                lassign $entry arrival pin
-                if {$arrival < $floor} {
-                    lappend early $pin
-                    set late_end [expr {max($late_end, $arrival)}]
-                }
-            }
-            if {![llength $early]} {
-                continue
-            }
-            set earliest [lindex $values 0]
-            set count [expr {int(ceil(($floor - $earliest) / $step))}]
-            set count [expr {min($count, int(floor(($latest - 5.0 - $late_end) / $step)))}]
-            if {$count < 1} {
-                continue
-            }
-            set load $early
-            set location [place_of [[sta::sta_to_db_pin [lindex $early 0]] getInst]]
-            set first_cell BUFx4_ASAP7_75t_SL
-            set kind "sinks of"
-        }
-        # The first buffer drives the load; each further one drives the one before
-        for {set index 0} {$index < $count} {incr index} {
-            set cell [expr {$index == 0 ? $first_cell : "BUFx2_ASAP7_75t_SL"}]
-            set buffer [insert_buffer -buffer_cell $cell -load_pins $load -location $location \
-                -buffer_name clock_eco_delay -net_name clock_eco_delay_net]
-            if {$kind ne "branch"} {
-                set load [get_pins [eco_name_pattern "[get_full_name $buffer]/A"]]
-            }
-            incr delayed
-        }
-        puts [format "eco: round %d, %s %s at %.1f to %.1f ps, %d delay buffers" \
-            $round $kind [$net getName] $earliest [lindex $values end] $count]
-    }
-    puts [format "eco: round %d, branches below %.1f ps delayed, %d buffers so far" $round $floor $delayed]
-    eco_estimate_changes $build/eco_input.spef
-}
-lassign [sink_arrivals l2_clk] count low five median ninety_five high
-puts [format "eco: l2_clk late arrivals %.1f to %.1f ps after balancing, median %.1f, 5%% at %.1f" \
-    [expr {$low * $time_scale}] [expr {$high * $time_scale}] [expr {$median * $time_scale}] \
-    [expr {$five * $time_scale}]]
-
-# Record the shift of the port budgets
-# The budgets stay counted from the register that was nearest the mean arrival before the delay
-# buffers; sign-off counts them from the one nearest the mean after, which arrives later by about
-# the mean's shift. Input hold is then that much better at sign-off and output hold that much worse.
-set mean_after [mean_clock_arrival l2_clk slow]
-puts [format "eco: l2_clk mean arrival at SS %.1f ps before the clock changes, %.1f ps after" \
-    $mean_before $mean_after]
+eco_estimate_changes $input_spef
 
 # Free the test controls
 # Under case analysis scan_en and scan_mode are constants, which repair_design leaves alone, and
@@ -218,7 +126,7 @@ set slew_target 95.0
 set_max_transition 100 [current_design]
 lassign [eco_upsize_drivers $slew_target $tree_nets] upsized left
 puts "eco: $upsized slow nets mended by a larger driver, $left left"
-eco_estimate_changes $build/eco_input.spef
+eco_estimate_changes $input_spef
 puts "eco: [eco_split_wires $slew_target $tree_nets] slow wires split by a buffer"
 repair_design -slew_margin 5
 set_max_transition 150 [current_design]
@@ -246,17 +154,10 @@ set_max_transition 150 [current_design]
 lassign [eco_sort_changes $before] moving kept added resized
 puts "eco: $added cells added, $resized resized"
 eco_legalize $kept
-set nets [eco_unroute $moving $reports/eco_congestion.rpt]
-set line "eco: $added cells added, $resized resized; $nets nets with changed pins"
+set nets [eco_unroute $moving $before_nets $reports/eco_congestion.rpt]
+set line "eco: $added cells added, $resized resized; $nets nets changed"
 puts $line
 set channel [open $summary a]
 puts $channel $line
 close $channel
 write_stage eco_placed
-if {[info exists ::env(ECO_SKIP_ROUTE)]} {
-    puts "eco: detailed route skipped (ECO_SKIP_ROUTE)"
-    exit
-}
-set violations [eco_detail_route eco 12 $reports/eco_route_drc.rpt]
-puts "eco: $violations router violations"
-write_stage eco

@@ -1,9 +1,9 @@
 # Repairs on a routed database, shared by the flow's routed repair and the B0 stage
 #
 # A round reads the routed database and its extracted wires, opens an incremental global route,
-# edits, legalizes the new and resized cells alone, routes the changed nets again globally and then
-# the whole block in detail. Untouched nets keep their global routes; no cell but a new or resized
-# one moves.
+# edits, legalizes the new and resized cells alone and routes the changed nets again globally; the
+# block is then routed in detail from the global routes, which untouched nets keep. No cell but a
+# new or resized one moves.
 
 # Open the incremental global route
 # The global router follows every net that the repairs change, with the flow's layers and
@@ -287,15 +287,37 @@ proc eco_legalize {kept} {
     check_placement -verbose
 }
 
-# Take the wires off and close the incremental global route
-# The nets of the moving cells get new global routes, since their pins are new or have moved and a
-# net split by a new buffer still has its old wire; every other net keeps its global route. The
-# detailed router cannot route new nets among kept wires on this block: run F03's routed repair,
-# which kept the wires of every untouched net, ended the router's first pass at 2.3 million
-# violations and the router then crashed (checkConnectivity break on a net it had not touched). So
-# every signal wire is taken off and the block is routed again in detail from the global routes,
-# as the route stage does. Gives the count of nets with changed pins.
-proc eco_unroute {moving congestion_report} {
+# Record each signal net's pins
+# Gives {net name: sorted instance pins and ports}, against which the routed nets are compared.
+proc eco_record_nets {} {
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        dict set nets [$net getName] [eco_net_pins $net]
+    }
+    return $nets
+}
+
+# Give a net's instance pins and ports, sorted
+proc eco_net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Take the wires off the changed nets and close the incremental global route
+# A net is changed where its pins differ from the record made before the edits (a new net, a net
+# split by a buffer, a net that took over a removed buffer's loads, or one whose pins a repair
+# swapped on a cell that keeps its master), or where it reaches a new or resized cell. Only those
+# nets get new global routes; every other net keeps its global route. Gives the count of changed
+# nets.
+proc eco_unroute {moving before_nets congestion_report} {
     set changed [dict create]
     foreach inst $moving {
         foreach iterm [$inst getITerms] {
@@ -306,19 +328,48 @@ proc eco_unroute {moving congestion_report} {
         }
     }
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [eco_net_pins $net]} {
+            dict set changed $name 1
         }
     }
+    set destroyed 0
+    foreach name [dict keys $changed] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "eco: $destroyed routed wires taken off changed nets"
     global_connect
     global_route -end_incremental -congestion_report_file $congestion_report
     return [dict size $changed]
 }
 
-# Route the changed nets in detail and give the count of router violations
-# The detailed route of this flat block can take about 26 GB. On a shared machine the route waits
-# until ROUTE_MEMORY_GB are free, where that is set, rather than fail part way.
-proc eco_detail_route {tag threads drc_report} {
+# Route the block in detail and give the count of router violations
+# With keep set to 0, every signal wire is taken off first and the block is routed again from its
+# global routes, which the unchanged nets keep. With keep set to 1, the unchanged nets keep their
+# wires and the router works on the changes: fast for a few changes, but on this block it cannot
+# finish among many. Run F04's routed repair (740 cells added, 2,237 nets changed) kept the wires:
+# the router's first three passes took 19 minutes each over the whole block (16,281 and 1,069
+# violations after the first two), and the third stopped with DRT-1231, an access point missing on
+# the scan input of a register whose cell, neighbours and nets the repair had not touched. Run
+# F03's try, which had also extracted in the session that routed and so lost the router's patches,
+# ended its first pass at 2.3 million violations and crashed. The router stops after
+# ECO_ROUTE_PASSES passes, or earlier once clean.
+proc eco_detail_route {tag threads drc_report keep} {
+    set taken 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {!$keep && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr taken
+        }
+    }
+    puts "$tag: $taken signal wires taken off"
     if {[info exists ::env(ROUTE_MEMORY_GB)]} {
         while 1 {
             set channel [open /proc/meminfo]
@@ -334,7 +385,7 @@ proc eco_detail_route {tag threads drc_report} {
     file delete $drc_report
     set_thread_count $threads
     detailed_route -output_drc $drc_report -save_guide_updates -verbose 1 \
-        -droute_end_iter $::env(DETAIL_ROUTE_PASSES)
+        -droute_end_iter $::env(ECO_ROUTE_PASSES)
     set_thread_count 4
     set violations 0
     if {[file exists $drc_report]} {

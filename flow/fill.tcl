@@ -2,7 +2,7 @@
 
 source flow/platform.tcl
 source flow/finish.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # Fill the rows and name nets apart from instances
 fill_rows

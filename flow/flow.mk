@@ -12,6 +12,8 @@ PLACE_DENSITY ?= 0.45
 SCAN_EXCLUDE ?= *_sync.stage*
 SCAN_CHAINS ?= 0
 DETAIL_ROUTE_PASSES ?= 5
+# The routed repair and B0 route only their changed nets; their router stops once clean.
+ECO_ROUTE_PASSES ?= 10
 GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
 REPAIR_SCRIPT ?= flow/repair.tcl
 SIGNAL_LAYERS = M1-M7
@@ -19,7 +21,7 @@ SUPPLY_LAYERS = M8-M9
 
 RTL_FILES := $(shell jq -r '.files[]' design.json)
 
-export FLOW_BUILD CORE_WIDTH CORE_HEIGHT PLACE_DENSITY SCAN_EXCLUDE SCAN_CHAINS SIGNAL_LAYERS SUPPLY_LAYERS DETAIL_ROUTE_PASSES
+export FLOW_BUILD CORE_WIDTH CORE_HEIGHT PLACE_DENSITY SCAN_EXCLUDE SCAN_CHAINS SIGNAL_LAYERS SUPPLY_LAYERS DETAIL_ROUTE_PASSES ECO_ROUTE_PASSES
 
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 YOSYS = yosys -c
