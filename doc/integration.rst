@@ -11,8 +11,8 @@ gives what you need to place, power, clock and test the block.
 
 Figures written as ``FIGURE(name)`` are to be measured on the final run of
 each revision and are not filled in yet; B0 has not been built. A figure that
-names run F02 or F03 is A0's from that run. Every other number is a target or a
-design value.
+names run F02, F03 or F04 is A0's from that run. Every other number is a
+target or a design value.
 
 Views
 -----
@@ -224,13 +224,13 @@ the drop has to be judged again on your map.
      - A0
      - B0
    * - total power at SS, workload at 900 MHz
-     - 78.5 mW (run F03)
+     - 78.8 mW (run F04)
      - FIGURE(power_mw_b0)
    * - static drop on ``VDD``, limit 3%
-     - 1.18% (run F03)
+     - 1.20% (run F04)
      - FIGURE(ir_vdd_pct_b0)
    * - static drop on ``VSS``, limit 3%
-     - 1.67% (run F03)
+     - 1.67% (run F04)
      - FIGURE(ir_vss_pct_b0)
 
 The drop limit of 3% a rail is the block's share. The chip's own drop comes
@@ -323,13 +323,13 @@ Revisions
      - 150 ps
      - 100 ps
    * - setup at SS, 35 ps uncertainty
-     - +5.9 ps (run F03)
+     - −32.7 ps on 3 endpoints, open (run F04)
      - FIGURE(setup_wns_b0)
    * - hold at FF
-     - −9.7 ps, open (run F03)
+     - met, +3.8 ps (run F04)
      - FIGURE(hold_wns_b0)
    * - data-net pins over the limit at SS
-     - 559 over 150 ps, open (run F03)
+     - 45 over 150 ps, open (run F04)
      - FIGURE(slew_pins_b0)
    * - instances touched by the ECO, at most 3%
      -
@@ -349,7 +349,7 @@ Neither revision is signed off yet. Each miss of a revision stands in
 is recorded under ``runs/``. Three points concern you at the boundary:
 
 * The ``l2_clk`` skew widens the spread around the mean latency that your
-  interfaces see. In A0 it is 116.1 ps at SS (run F03, project clock check) against the
+  interfaces see. In A0 it is 115.3 ps at SS (run F04, project clock check) against the
   80 ps target.
 * B0 keeps A0's clock tree, so any clock-pin transition or skew that misses
   in A0 misses in B0 too, and the ECO cannot mend it.

@@ -78,7 +78,11 @@ $(HANDOFF_BUILD)/B0/changes.tsv: $(B0_START)/final.def $(B0_BUILD)/final.def eco
 	@test -s $@ || { cat $(HANDOFF_LOGS)/changes.log; echo "handoff: no change list written"; exit 1; }
 	@grep -E "touched:" $(HANDOFF_LOGS)/changes.log
 
-handoff: $(A0_HANDOFF_FILES) $(B0_HANDOFF_FILES) $(HANDOFF_BUILD)/B0/changes.tsv
+handoff: handoff-a0 handoff-b0
 	@echo "handoff: views of A0 in $(HANDOFF_BUILD)/A0 and of B0 in $(HANDOFF_BUILD)/B0"
 
-.PHONY: handoff
+# One revision's views alone
+handoff-a0: $(A0_HANDOFF_FILES)
+handoff-b0: $(B0_HANDOFF_FILES) $(HANDOFF_BUILD)/B0/changes.tsv
+
+.PHONY: handoff handoff-a0 handoff-b0

@@ -96,7 +96,9 @@ Three faults were found and fixed on the way; each try is in this run's log:
    router does not route new nets among kept wires on this block, so the
    stage now takes every signal wire off and routes the whole block again
    from the global routes, which every untouched net keeps. No cell but a new
-   or resized one moves.
+   or resized one moves. (Run F04 found the cause: the repair extracted its
+   parasitics in the same session, which drops the router's patches from the
+   kept wires; see ``runs/f04_routed_repair.rst``.)
 
 .. list-table:: router violations after each pass of the routed repair's route
    :header-rows: 1

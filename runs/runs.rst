@@ -25,13 +25,16 @@ F01   GDS           236.95 x 147.96  −28.9       −92.5     −5.5 (FF) 0    
 F02   GDS           236.95 x 147.96  +9.3        0         +1.3 (FF) 0          0     7,438 um2    f02_signoff
 F03   GDS           236.95 x 147.96  +5.9        0         −0.6 (FF) 0          0     7,364 um2    f03_routed_repair
 F03r  routed repair 236.95 x 147.96  −88.0       −421.1    −39 (FF)  0          0     7,570 um2    f03_routed_repair
+F04   GDS           236.95 x 147.96  −32.7       −52.6     +3.8 (FF) 0          0     7,475 um2    f04_routed_repair
 ===== ============= ================ =========== ========= ========= ========== ===== ============ ======
 
 (1) one reset path to ``sl_valid``, a constraint fault since fixed; every other endpoint met setup.
 
-F01's to F03's timing is the flow's own routed extraction; F03r is run F03's
-routed repair, routed, which is out of the path to fill; the sign-off command's
-figures for the same database are in its record.
+F01's to F04's timing is the flow's own routed extraction; F03r is run F03's
+routed repair, routed, which was out of the path to fill; F04 is run F03's
+detailed route with the routed repair in the path (its changes and the block
+routed again). The sign-off command's figures for the same database are in
+each record.
 
 (2) first global route, before any repair, stopped there; after the tree the
 same runs stood at +12, +89 and +79 ps of setup slack.

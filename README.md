@@ -18,61 +18,62 @@ map).
 ## Status
 
 **Neither revision is signed off, and release 1.0 is not declared.** A0's
-third full pass, run F03, was built from synthesis to GDS by the flow scripts
-of commit `162cb94` (the stages up to the detailed route unchanged since
-commit `1ccd746`, the power grid with the macros' halos lifted before it is
-defined) and went through the whole `signoff run` with the configuration of
-that commit: SIGNOFF FAIL (24 checks passed; `ir` and `slack` failed only on pending rows that run F03 closed, which are now removed, so the same run against the renewed `signoff/pending` lists only open rows; `clocks` and `electrical` open). B0, the ECO revision, was not built on run F03's
-database (the session's time went to A0's routed repair), so it has no
-figures; its stage (`eco/b0.tcl`) shares the routed repair's library and its
-route, which in run F03 routed the whole block again (below). No `--release`
-run was made, since A0 has open rows and B0 is not built. The RTL is frozen
-at commit `d455a7a` (`rtl/`, `macros/` and `design.json` have not changed
-since).
+fourth full pass, run F04, is run F03's detailed route (the stages up to it
+unchanged by content since commit `1ccd746`) with the routed repair back in
+the path to fill, built by the flow scripts of commit `f6eea44`, and went
+through the whole `signoff run` with the configuration of that commit:
+SIGNOFF FAIL (25 checks passed; `slack` failed on setup at SS and on the two pending hold rows that run F04 closed, which are now removed, so the same run against the renewed `signoff/pending` lists only open rows; `clocks` and `electrical` open). B0 was not built on run F04's database: its ECO ran
+(381 of 54,335 instances touched, setup +31.3 ps at SS and hold +2.0 ps at FF
+with 10 ps of uncertainty before its route), but its route did not end within
+the session, so B0 has no figures after routing, no sign-off and no hand-off
+views. No `--release` run was made. The RTL is frozen at commit `d455a7a`
+(`rtl/`, `macros/` and `design.json` have not changed since).
 
-Open in A0 (each row of `signoff/pending`, with its figure and cause): hold
-at FF (−9.7 ps on 48 endpoints, input ports into the intake registers) and in
-shift mode (−3.0 ps at FF on one scan input), data-net transitions (559 pins
-over 150 ps at SS), five register clock pins over 60 ps at TT, and clock skew
-(116.1 ps against 80, project check). Closed in run F03: hold at SS and TT,
-and static IR drop (the grid fix of run F02's record, now built: 1.67% on VSS and 1.18% on VDD against 3%, under the 2.5% aim).
+Closed in run F04 against run F03: hold at FF (+3.8 ps, flow) and in shift
+mode, and two of the five slow register clock pins (3 left, worst 78.4 ps at
+TT against 60). Open in A0 (each a row of `signoff/pending`, with its
+figure and cause): setup at SS, −32.7 ps on 3 endpoints of the allocation
+loop, where the repair split a slow wire and the route of the whole block
+gave the split a 133.2 ps net; data-net transitions, 45 pins over 150 ps at
+SS (559 in run F03); and clock skew, 115.3 ps against 80 (project check), set
+by the macro clock pins, which review finding R10 keeps ahead of their
+drivers, against the register tree's late tail.
 
-The routed repair (`flow/eco.tcl`), which would close hold, transitions,
-clock pins and most of the skew, is out of the path to fill. In run F03 it
-brought setup at SS to +28.4 ps, hold at FF to +5.0 ps, pins over 100 ps from
-2,702 to 21 and the clock spread to 70 ps (derated) before its route, and its
-route ended with 0 violations, but only by routing the whole block again: the
-router crashed routing the changed nets among the kept wires. The new route
-lost setup on the allocation loop (−88.0 ps at SS) and, with the balancing's
-delay on the macro clocks, hold at FF (−39.2 ps). The run record
-(`runs/f03_routed_repair.rst`) has the figures and what the repair needs
-before it goes back into the path.
+The routed repair now extracts its parasitics in a session of its own: run
+F03's repair extracted in the session that then routed, and
+`extract_parasitics` drops the router's patches from the wires it reads,
+which is why the router had counted 2.3 million violations among the kept
+wires. Routing only the changes among kept wires still failed on this block
+(DRT-1231 in the third pass for A0's 740 new cells; DRT-0218 at once for
+B0's 304), so both route the whole block again from the global routes, which
+costs timing that the repair had counted on. The run record
+(`runs/f04_routed_repair.rst`) has the tries and the figures.
 
-| target | limit | A0 measured (F03) | A0 run | B0 measured | B0 run |
+| target | limit | A0 measured (F04) | A0 run | B0 measured | B0 run |
 |---|---|---|---|---|---|
-| intake rate | 4 points a cycle | 4.000 | bench `test=workload`, F03 | same RTL | none |
-| wave issue | 8 cycles a wave | 8.000 | bench `test=workload`, F03 | same RTL | none |
-| wave-done to record | 5 cycles | 3 | bench `test=workload`, F03 | same RTL | none |
-| coverage | 90% of lines and branches | 100%, 100% | F03 | same RTL | none |
-| mutants | 26 of 30, 14 of 20 in control | passes (`mutants` check; two survivors named in its notes) | F03 | same RTL | none |
-| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | met in every mode and corner (flow: +5.9 ps at SS) | F03 | not built | none |
-| hold at FF | met; 5 ps uncertainty (A0), 10 ps (B0) | −9.7 ps, 48 endpoints, **open** (shift −3.0 ps, 2 endpoints; SS and TT met) | F03 | not built | none |
-| data-net transition | 150 ps (A0), 100 ps (B0) | 559 pins over 150 ps at SS, worst 416 ps, **open** | F03 | not built | none |
-| clock-pin transition at TT | 60 ps (command's limit) | 5 pins, worst 135.1 ps, **open** | F03 | not built | none |
-| clock insertion at SS | 350 ps | 330.7 ps | F03, `make check-clock` | not built | none |
-| clock skew at SS | 80 ps | 116.1 ps, **open** | F03, `make check-clock` | not built | none |
-| static IR drop | 3% per rail (aim 2.5%) | 1.67% VSS, 1.18% VDD, met | F03 | not built | none |
-| routing | clean, signal layers M2 to M7 | 0 router violations, no opens or shorts, 633,084 um of wire | F03 | not built | none |
-| DRC, LVS | clean | clean on the 80 of 400 windows that the deck ran on; 86,634 markers in 18 rules that the command does not judge (LVS by tracing metal to pins) | F03 | not built | none |
-| power | at 900 MHz on the workload | 78.5 mW | F03 | not built | none |
-| die area | at most 36,800 um2 (54% outline) | 36,782 um2, 241.32 x 152.42 um | F03 | same outline | none |
-| utilization | 54% | 54.0% (project check) | F03 | not built | none |
-| outline | 1.6:1, long edges north and south | 236.95 x 147.96 um core, aspect 1.601 | F03 | same outline | none |
-| hold buffers | under 8% of cell area | 3.21% | F03 | not built | none |
-| SLVT share | at most 28% of instances (aim 25%) | 2.2% | F03 | not built | none |
-| instances touched by B0 | at most 3% | none | | not built | none |
-| instances | about 48,000 planned | 37,774 synthesized cells at W = 48, 48,583 routed standard cells | R01, F03 | not built | none |
-| synthesized cells | at most 96,000 (twice the planned size) | passes (`size` check) | F03 | same netlist | none |
+| intake rate | 4 points a cycle | 4.000 | bench `test=workload`, F04 | same RTL | none |
+| wave issue | 8 cycles a wave | 8.000 | bench `test=workload`, F04 | same RTL | none |
+| wave-done to record | 5 cycles | 3 | bench `test=workload`, F04 | same RTL | none |
+| coverage | 90% of lines and branches | 100%, 100% | F04 | same RTL | none |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | F04 | same RTL | none |
+| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | −32.7 ps on 3 endpoints of the allocation loop, **open**; met at TT and FF and in shift mode | F04 | +31.3 ps before its route, not routed | F04 (B0 ECO) |
+| hold at FF | met; 5 ps uncertainty (A0), 10 ps (B0) | met in every mode and corner (flow: +3.8 ps at FF) | F04 | +2.0 ps at 10 ps before its route, not routed | F04 (B0 ECO) |
+| data-net transition | 150 ps (A0), 100 ps (B0) | 45 pins over 150 ps at SS, worst 340.1 ps, **open** (559 in F03) | F04 | 20 pins over 100 ps before its route, not routed | F04 (B0 ECO) |
+| clock-pin transition at TT | 60 ps (command's limit) | 3 pins, worst 78.4 ps, **open** (5 and 135.1 ps in F03) | F04 | not built | none |
+| clock insertion at SS | 350 ps | 327.9 ps | F04, `make check-clock` | not built | none |
+| clock skew at SS | 80 ps | 115.3 ps, **open** | F04, `make check-clock` | not built | none |
+| static IR drop | 3% per rail (aim 2.5%) | 1.67% VSS, 1.20% VDD, met | F04 | not built | none |
+| routing | clean, signal layers M2 to M7 | 0 router violations, no opens or shorts, 628,337 um of wire | F04 | not built | none |
+| DRC, LVS | clean | clean on the 80 of 400 windows that the deck ran on; 88,243 markers in 18 rules that the command does not judge (LVS by tracing metal to pins) | F04 | not built | none |
+| power | at 900 MHz on the workload | 78.8 mW | F04 | not built | none |
+| die area | at most 36,800 um2 (54% outline) | 36,782 um2, 241.32 x 152.42 um | F04 | same outline | none |
+| utilization | 54% | 54.3% (sign-off figure) | F04 | not built | none |
+| outline | 1.6:1, long edges north and south | 236.95 x 147.96 um core, aspect 1.601 | F04 | same outline | none |
+| hold buffers | under 8% of cell area | 3.32% | F04, `make check-hold` | not built | none |
+| SLVT share | at most 28% of instances (aim 25%) | 2.2% | F04, `make check-vt` | not built | none |
+| instances touched by B0 | at most 3% | | | 381 of 54,335 (0.7%) before its route | F04 (B0 ECO) |
+| instances | about 48,000 planned | 37,774 synthesized cells at W = 48, 48,964 routed standard cells | R01, F04 | not built | none |
+| synthesized cells | at most 96,000 (twice the planned size) | passes (`size` check) | F04 | same netlist | none |
 
 The specification plans about 48,000 instances. The cell ceiling of the limits
 is twice that, because synthesis settings alone move the count by half.
@@ -82,7 +83,10 @@ power grid), `runs/f02_setup_loop.rst` (the allocation loop, with
 `runs/loop_breakdown.txt` and `runs/loop_f01.png`), `runs/f02_clock_tree.rst`,
 `runs/f02_routing.rst`, `runs/f02_shift_hold.rst`, `runs/f02_signoff.rst`, and
 `runs/f03_routed_repair.rst` (run F03's stages, the routed repair and its
-route, and run F03's sign-off).
+route, and run F03's sign-off), and `runs/f04_routed_repair.rst` (why the
+router failed among kept wires, the repair back in the path, its route,
+B0's ECO on it, and run F04's sign-off, excerpt in `runs/f04_signoff.txt`).
+The figures of the table come from commit `f6eea44`, run F04.
 
 ## Using the repository
 
@@ -108,12 +112,17 @@ of an own check passes only when its key is listed in `signoff/pending`, and
 about two hours from an empty build folder on 15 cores (synthesis to the
 power grid 4 minutes, placement 13, the tree 5, global route with repair 18,
 the detailed route 66 minutes on 12 threads, capped at five passes after the
-first by `DETAIL_ROUTE_PASSES`), and the sign-off run 29 minutes.
-`make signoff` was not run as one command in this state: run F03's stages were
-run through `make flow-final` in an empty build folder, and the command and
-the own checks were run by hand as `scripts/signoff_all.sh` runs them for A0;
-B0's stage has not completed on any database since run F01's. `make handoff` (`flow/handoff.mk`) writes the hand-off views of A0
-and B0; it needs B0 and was not run.
+first by `DETAIL_ROUTE_PASSES`). Run F04 adds the routed repair in the path
+to fill: its extraction (4 minutes), the repair (14 minutes, `make flow-eco`)
+and the detailed route of the whole block again (58 minutes on 12 threads,
+`make flow-eco-route`, at most `ECO_ROUTE_PASSES` = 10 passes); the sign-off
+run took 31 minutes on 6 cores. `make signoff` was not run as one command in
+this state: run F04's stages were run through `make flow-final` on run F03's
+build folder, and the command and the own checks were run by hand as
+`scripts/signoff_all.sh` runs them for A0; B0's stage (`make b0-gds`) ran its
+ECO on run F04's database but its route did not end within the session.
+`make handoff` (`flow/handoff.mk`, or `make handoff-a0` and `make handoff-b0`
+alone) writes the hand-off views of A0 and B0; it was not run.
 
 The sign-off command is `signoff`, which this project needs on the path; only
 its SIGNOFF PASS verdict signs a revision off.
