@@ -29,13 +29,14 @@ the session, so B0 has no figures after routing, no sign-off and no hand-off
 views. No `--release` run was made. The RTL is frozen at commit `d455a7a`
 (`rtl/`, `macros/` and `design.json` have not changed since).
 
-Closed in run F04 against run F03: hold at FF (+3.8 ps, flow) and in shift
-mode, and two of the five slow register clock pins (3 left, worst 78.4 ps at
-TT against 60). Open in A0 (each a row of `signoff/pending`, with its
+Closed in run F04 against run F03: hold at FF (+3.8 ps) and in shift mode,
+and two of the five slow register clock pins. Open in A0 (each a row of `signoff/pending`, with its
 figure and cause): setup at SS, −32.7 ps on 3 endpoints of the allocation
 loop, where the repair split a slow wire and the route of the whole block
 gave the split a 133.2 ps net; data-net transitions, 45 pins over 150 ps at
-SS (559 in run F03); and clock skew, 115.3 ps against 80 (project check), set
+SS (559 in run F03); three register clock pins over 60 ps at TT (worst
+78.4 ps), whose buffer stands at their net's driver; and clock skew, 115.3 ps
+against 80 (project check), set
 by the macro clock pins, which review finding R10 keeps ahead of their
 drivers, against the register tree's late tail.
 
