@@ -241,6 +241,6 @@ What is left open, and what each needs:
 - data-net transitions: the same route, since the slow pins after routing are
   on nets that the whole-block route gave new detours;
 - clock pins: the buffer beside the pins;
-- skew: a new tree for the late gated groups, or the macro clocks' lead under
+- skew: a new tree for the late gated groups, or the macro clocks' early arrival under
   review finding R10 taken into the skew target;
 - B0: its route, sign-off and views, and the release runs.
