@@ -102,8 +102,8 @@ mutants, and beside it the flow through placement in its own build folder
 bench, size, placement and the locked goals on the placed database. CI places
 without timing-driven placement and without the transition repair after it,
 which take 20 minutes in the flow; `make signoff` runs both. On a clean
-clone of commit `1ccd746` (the CI inputs are unchanged since) it took 12
-minutes 13 seconds on 15 cores, beside run F03's flow.
+clone of commit `08e6453` it took 12 minutes 20 seconds on 15 cores (exit 0),
+with the machine otherwise idle.
 
 `make signoff` rebuilds every result from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks on A0, then builds B0 from A0's
