@@ -29,7 +29,7 @@ $(B0_BUILD)/a0.spef: $(B0_KEYS)/a0_spef.key
 	$(call b0_step,a0_spef,EXTRACT_DB=$(B0_START)/final.odb EXTRACT_SPEF=$@,eco/extract.tcl)
 
 # ECO on the routed database, up to its legalized changes and their global routes
-$(B0_KEYS)/eco.key: $(B0_START)/final.odb $(B0_BUILD)/a0.spef eco/b0.tcl flow/eco_common.tcl \
+$(B0_KEYS)/eco.key: $(B0_START)/final.odb $(B0_BUILD)/a0.spef eco/b0.tcl flow/eco_common.tcl flow/touchup_common.tcl \
 		$(BACKEND_COMMON) constraints/b0_func.sdc FORCE
 	@mkdir -p $(B0_KEYS)
 	$(call flow_key,$^,eco)
@@ -38,27 +38,28 @@ $(B0_BUILD)/eco_placed.odb: $(B0_KEYS)/eco.key
 	$(call b0_step,eco,B0_START_DB=$(B0_START)/final.odb B0_START_SPEF=$(B0_BUILD)/a0.spef,eco/b0.tcl)
 	@grep "^b0:" $(B0_LOGS)/eco.log
 
-# Detailed route, by the flow's routed-repair stage
-# B0's changes are few, so the unchanged nets first keep their wires. Where the router stops on
-# them (DRT-1231 in run F04's routed repair), the block is routed again from its global routes.
-$(B0_KEYS)/eco_route.key: $(B0_BUILD)/eco_placed.odb flow/eco_route.tcl flow/eco_common.tcl flow/platform.tcl FORCE
+# Detailed route
+# The unchanged nets first keep their wires (flow/kept_route.tcl, with its retries on pins without
+# access). Where the router stops otherwise (DRT-0218 on run F04's B0), the block is routed again
+# from its global routes by the flow's routed-repair route (flow/eco_route.tcl).
+$(B0_KEYS)/eco_route.key: $(B0_BUILD)/eco_placed.odb flow/kept_route.tcl flow/eco_route.tcl flow/eco_common.tcl \
+		flow/platform.tcl FORCE
 	$(call flow_key,$^,eco_route $(ECO_ROUTE_PASSES))
 
 $(B0_BUILD)/eco.odb: $(B0_KEYS)/eco_route.key
 	@mkdir -p $(B0_LOGS)
 	@echo "b0: eco_route, unchanged nets keeping their wires"
-	@FLOW_BUILD=$(B0_BUILD) ECO_KEEP_WIRES=1 $(OPENROAD) flow/eco_route.tcl > $(B0_LOGS)/eco_route.log 2>&1 \
-		|| { grep -m1 "ERROR" $(B0_LOGS)/eco_route.log; echo "b0: eco_route again, every wire taken off"; \
-		FLOW_BUILD=$(B0_BUILD) $(OPENROAD) flow/eco_route.tcl > $(B0_LOGS)/eco_route.log 2>&1 \
-		|| { tail -40 $(B0_LOGS)/eco_route.log; echo "b0: eco_route failed, see $(B0_LOGS)/eco_route.log"; exit 1; }; }
-	@grep "^eco_route:" $(B0_LOGS)/eco_route.log
+	@{ $(call kept_route,$(B0_BUILD),$(B0_LOGS),eco_placed,eco); } \
+		|| { echo "b0: eco_route again, every wire taken off"; \
+		FLOW_BUILD=$(B0_BUILD) $(OPENROAD) flow/eco_route.tcl > $(B0_LOGS)/eco_route_whole.log 2>&1 \
+		|| { tail -40 $(B0_LOGS)/eco_route_whole.log; echo "b0: eco_route failed, see $(B0_LOGS)/eco_route_whole.log"; exit 1; }; }
 
 # Fill and final views, by the flow's fill stage
 $(B0_KEYS)/fill.key: $(B0_BUILD)/eco.odb flow/fill.tcl flow/finish.tcl flow/platform.tcl FORCE
 	$(call flow_key,$^,fill)
 
 $(B0_BUILD)/final.odb $(B0_BUILD)/final.def $(B0_BUILD)/final.v &: $(B0_KEYS)/fill.key
-	$(call b0_step,fill,,flow/fill.tcl)
+	$(call b0_step,fill,FILL_INPUT=eco,flow/fill.tcl)
 
 # B0's extracted wires
 $(B0_KEYS)/final_spef.key: $(B0_BUILD)/final.odb eco/extract.tcl flow/platform.tcl FORCE

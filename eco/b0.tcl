@@ -9,6 +9,7 @@
 source flow/platform.tcl
 source flow/backend.tcl
 source flow/eco_common.tcl
+source flow/touchup_common.tcl
 set start_spef $::env(B0_START_SPEF)
 set reports $build/reports
 file mkdir $reports
@@ -59,14 +60,18 @@ eco_report_state b0 A0 $summary 100
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # Repair the data nets to 100 ps
-# Larger drivers first, judged on the extracted wires, then split wires, then repair_design. The
-# 5% margin covers the routing of the new nets.
+# Larger drivers first, judged on the extracted wires, then a buffer for each cluster of loads
+# within 20 um on the nets still slow (flow/touchup_common.tcl), then repair_design. The 5% margin
+# covers the routing of the new nets.
 set slew_target 95.0
 set_max_transition 100 [current_design]
 lassign [eco_upsize_drivers $slew_target $tree_nets] upsized left
 puts "b0: $upsized slow nets mended by a larger driver, $left left"
 eco_estimate_changes $start_spef
-puts "b0: [eco_split_wires $slew_target $tree_nets] slow wires split by a buffer"
+lassign [buffer_load_clusters $slew_target 20.0 $tree_nets b0_cluster] clustered cluster_buffers
+puts "b0: $clustered slow nets, $cluster_buffers cluster buffers"
+eco_estimate_changes $start_spef
+set_max_transition 100 [current_design]
 repair_design -slew_margin 5
 set_max_transition 150 [current_design]
 

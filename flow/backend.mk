@@ -40,15 +40,21 @@ $(FLOW_BUILD)/route.odb: $(FLOW_KEYS)/detail_route.key
 	$(call flow_stage,detail_route)
 	@grep "^route:" $(FLOW_LOGS)/detail_route.log
 
-# Extracted wires of the detailed route, in a session that writes no database
+# Extract a routed database in a session that writes no database
+# $(1) step name, $(2) database, $(3) SPEF.
+define flow_extract
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: $(1)"
+	@EXTRACT_DB=$(2) EXTRACT_SPEF=$(3) $(OPENROAD) eco/extract.tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }
+endef
+
+# Extracted wires of the detailed route
 $(FLOW_KEYS)/eco_spef.key: $(FLOW_BUILD)/route.odb eco/extract.tcl flow/finish.tcl flow/platform.tcl FORCE
 	$(call flow_key,$^,eco_spef)
 
 $(FLOW_BUILD)/eco_input.spef: $(FLOW_KEYS)/eco_spef.key
-	@mkdir -p $(FLOW_LOGS)
-	@echo "flow: eco_spef"
-	@EXTRACT_DB=$(FLOW_BUILD)/route.odb EXTRACT_SPEF=$@ $(OPENROAD) eco/extract.tcl > $(FLOW_LOGS)/eco_spef.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/eco_spef.log; echo "flow: eco_spef failed, see $(FLOW_LOGS)/eco_spef.log"; exit 1; }
+	$(call flow_extract,eco_spef,$(FLOW_BUILD)/route.odb,$@)
 
 # Repair on the routed database, up to its legalized changes and their global routes
 $(FLOW_KEYS)/eco.key: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco_input.spef flow/eco.tcl flow/eco_common.tcl \
@@ -67,9 +73,54 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_KEYS)/eco_route.key
 	$(call flow_stage,eco_route)
 	@grep "^eco_route:" $(FLOW_LOGS)/eco_route.log
 
+# Extracted wires of the routed repair's route, for the touch-up
+$(FLOW_KEYS)/touchup_spef.key: $(FLOW_BUILD)/eco.odb eco/extract.tcl flow/finish.tcl flow/platform.tcl FORCE
+	$(call flow_key,$^,touchup_spef)
+
+$(FLOW_BUILD)/touchup_input.spef: $(FLOW_KEYS)/touchup_spef.key
+	$(call flow_extract,touchup_spef,$(FLOW_BUILD)/eco.odb,$@)
+
+# Routed touch-up: a local second round, up to its legalized changes and their global routes
+$(FLOW_KEYS)/touchup.key: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/touchup_input.spef flow/touchup.tcl \
+		flow/touchup_common.tcl flow/eco_common.tcl flow/finish.tcl $(BACKEND_COMMON) FORCE
+	$(call flow_key,$^,touchup)
+
+$(FLOW_BUILD)/touchup_placed.odb: $(FLOW_KEYS)/touchup.key
+	$(call flow_stage,touchup)
+	@grep "^touchup:" $(FLOW_LOGS)/touchup.log | tail -12
+
+# Detailed route among the kept wires, as one shell command
+# $(1) build folder, $(2) log folder, $(3) input database name, $(4) output database name. A stop on
+# a pin without access point (DRT-1231) lists the pin and starts again, four tries at most; the
+# command fails on any other stop.
+define kept_route
+	mkdir -p $(2); rm -f $(1)/$(4)_retry_pins.txt; routed=0; \
+	for try in 1 2 3 4; do \
+		echo "kept_route: $(3) to $(4), try $$try"; \
+		if FLOW_BUILD=$(1) ROUTE_INPUT=$(3) ROUTE_OUTPUT=$(4) ROUTE_RETRY_PINS=$(1)/$(4)_retry_pins.txt \
+			$(OPENROAD) flow/kept_route.tcl > $(2)/$(4)_route.log 2>&1; then routed=1; break; fi; \
+		cp $(2)/$(4)_route.log $(2)/$(4)_route_try$$try.log; \
+		pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2)/$(4)_route.log | head -1); \
+		if [ -z "$$pin" ] || [ $$try = 4 ]; then tail -20 $(2)/$(4)_route.log; \
+			echo "kept_route: failed, see $(2)/$(4)_route.log"; break; fi; \
+		echo "kept_route: stopped at $$pin without access point"; \
+		echo "$$pin" >> $(1)/$(4)_retry_pins.txt; \
+	done; \
+	[ $$routed = 1 ]
+endef
+
+# Detailed route of the touch-up among the kept wires
+$(FLOW_KEYS)/touchup_route.key: $(FLOW_BUILD)/touchup_placed.odb flow/kept_route.tcl flow/eco_common.tcl \
+		flow/platform.tcl FORCE
+	$(call flow_key,$^,touchup_route $(ECO_ROUTE_PASSES))
+
+$(FLOW_BUILD)/touchup.odb: $(FLOW_KEYS)/touchup_route.key
+	@$(call kept_route,$(FLOW_BUILD),$(FLOW_LOGS),touchup_placed,touchup)
+	@grep "^kept_route:" $(FLOW_LOGS)/touchup_route.log
+
 # Fill and final views
-# Fill follows the routed repair, which routes only the nets that it changed.
-$(FLOW_KEYS)/fill.key: $(FLOW_BUILD)/eco.odb flow/fill.tcl flow/finish.tcl flow/platform.tcl FORCE
+# Fill follows the routed touch-up.
+$(FLOW_KEYS)/fill.key: $(FLOW_BUILD)/touchup.odb flow/fill.tcl flow/finish.tcl flow/platform.tcl FORCE
 	$(call flow_key,$^,fill)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_KEYS)/fill.key
@@ -118,10 +169,12 @@ flow-global-route: $(FLOW_BUILD)/global_route.odb
 flow-detail-route: $(FLOW_BUILD)/route.odb
 flow-eco: $(FLOW_BUILD)/eco_placed.odb
 flow-eco-route: $(FLOW_BUILD)/eco.odb
+flow-touchup: $(FLOW_BUILD)/touchup_placed.odb
+flow-touchup-route: $(FLOW_BUILD)/touchup.odb
 flow-fill: $(FLOW_BUILD)/final.odb
 flow-gds: $(FLOW_BUILD)/final.gds
 flow-route-report: $(FLOW_BUILD)/reports/route_slow_summary.txt
 flow-routed-image: $(FLOW_BUILD)/routed.png
 flow-final: flow-gds flow-route-report flow-routed-image
 
-.PHONY: flow-scan-stitch flow-cts flow-global-route flow-detail-route flow-eco flow-eco-route flow-fill flow-gds flow-route-report flow-routed-image flow-final
+.PHONY: flow-scan-stitch flow-cts flow-global-route flow-detail-route flow-eco flow-eco-route flow-touchup flow-touchup-route flow-fill flow-gds flow-route-report flow-routed-image flow-final

@@ -2,7 +2,8 @@
 
 source flow/platform.tcl
 source flow/finish.tcl
-read_db $build/eco.odb
+# The flow fills its routed touch-up; B0 fills its own routed ECO (FILL_INPUT=eco).
+read_db $build/[expr {[info exists ::env(FILL_INPUT)] ? $::env(FILL_INPUT) : "touchup"}].odb
 
 # Fill the rows and name nets apart from instances
 fill_rows

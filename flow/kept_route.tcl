@@ -1,0 +1,43 @@
+# Detailed route of a repaired database among the kept wires
+#
+# Shared by the flow's routed touch-up and the B0 stage. Reads $ROUTE_INPUT.odb (the legalized
+# changes with their global routes) from the build folder and writes $ROUTE_OUTPUT.odb. Every
+# unchanged net keeps its wire, and the router works on the nets that the repair changed. The
+# router can stop with DRT-1231 on a pin that lost every access point among the kept wires, on nets
+# that nothing changed (run F04's first try at keeping wires). The make rule (kept_route in
+# flow/backend.mk) then lists that pin in ROUTE_RETRY_PINS and starts again; each listed pin's cell
+# has the wires of all its nets taken off, so that the router builds them again with the changes.
+
+source flow/platform.tcl
+source flow/eco_common.tcl
+set input $::env(ROUTE_INPUT)
+set output $::env(ROUTE_OUTPUT)
+read_db $build/$input.odb
+set reports $build/reports
+file mkdir $reports
+set_routing_layers -signal M2-M7 -clock M5-M7
+set block [ord::get_db_block]
+set taken 0
+if {[info exists ::env(ROUTE_RETRY_PINS)] && [file exists $::env(ROUTE_RETRY_PINS)]} {
+    set channel [open $::env(ROUTE_RETRY_PINS)]
+    set pins [split [string trim [read $channel]] \n]
+    close $channel
+    foreach pin $pins {
+        set name [string map {\\ {}} $pin]
+        set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "kept_route: no instance for pin $name"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr taken
+            }
+        }
+    }
+}
+puts "kept_route: $taken wires taken off at pins without access"
+set violations [eco_detail_route kept_route 12 $reports/${output}_route_drc.rpt 1]
+puts "kept_route: $violations router violations"
+write_stage $output
