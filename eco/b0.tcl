@@ -68,7 +68,7 @@ set_max_transition 100 [current_design]
 lassign [eco_upsize_drivers $slew_target $tree_nets] upsized left
 puts "b0: $upsized slow nets mended by a larger driver, $left left"
 eco_estimate_changes $start_spef
-lassign [buffer_load_clusters $slew_target 20.0 $tree_nets b0_cluster] clustered cluster_buffers
+lassign [buffer_load_clusters $slew_target 20.0 40.0 $tree_nets b0_cluster] clustered cluster_buffers
 puts "b0: $clustered slow nets, $cluster_buffers cluster buffers"
 eco_estimate_changes $start_spef
 set_max_transition 100 [current_design]

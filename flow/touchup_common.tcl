@@ -94,8 +94,10 @@ proc iterm_centroid {iterms} {
 # midway to their slow loads, and its route gave the ten worst of those buffers 250 to 340 ps at
 # their loads (46 fF of wire over nine register inputs on the worst). The nets are listed before any
 # buffer goes in, since a buffer re-estimates its net, and clock nets (the keys of tree_nets) are
-# left alone. Gives {nets buffers}.
-proc buffer_load_clusters {bound span tree_nets name} {
+# left alone. A cluster more than far microns from the driver gets its buffer midway instead, as a
+# repeater: run F05's first touch-up put one beside the only load of a BUFx24 80 um away, and the
+# wire to it still read 153.3 ps at SS after routing. Gives {nets buffers}.
+proc buffer_load_clusters {bound span far tree_nets name} {
     set_max_transition $bound [current_design]
     set slow {}
     dict for {net_name net} [eco_slow_nets] {
@@ -116,8 +118,13 @@ proc buffer_load_clusters {bound span tree_nets name} {
         lassign [pin_place $driver] dx dy
         foreach cluster [cluster_pins $loads $span] {
             lassign [centroid $cluster] cx cy
-            if {abs([ord::microns_to_dbu $cx] - $dx) + abs([ord::microns_to_dbu $cy] - $dy) <= $near_span} {
+            set distance [expr {abs([ord::microns_to_dbu $cx] - $dx) + abs([ord::microns_to_dbu $cy] - $dy)}]
+            if {$distance <= $near_span} {
                 continue
+            }
+            if {$distance > [ord::microns_to_dbu $far]} {
+                set cx [ord::dbu_to_microns [expr {round(($dx + [ord::microns_to_dbu $cx]) / 2.0)}]]
+                set cy [ord::dbu_to_microns [expr {round(($dy + [ord::microns_to_dbu $cy]) / 2.0)}]]
             }
             insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins $cluster -location [list $cx $cy] \
                 -buffer_name $name -net_name ${name}_net
