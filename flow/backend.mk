@@ -91,20 +91,26 @@ $(FLOW_BUILD)/touchup_placed.odb: $(FLOW_KEYS)/touchup.key
 
 # Detailed route among the kept wires, as one shell command
 # $(1) build folder, $(2) log folder, $(3) input database name, $(4) output database name. A stop on
-# a pin without access point (DRT-1231) lists the pin and starts again, four tries at most; the
-# command fails on any other stop.
+# a pin without access point (DRT-1231) lists the pin, and one on a net with disconnected guides
+# (DRT-0218) the net, and starts again, KEPT_ROUTE_TRIES tries at most; the command fails on any
+# other stop.
+KEPT_ROUTE_TRIES ?= 6
 define kept_route
-	mkdir -p $(2); rm -f $(1)/$(4)_retry_pins.txt; routed=0; \
-	for try in 1 2 3 4; do \
+	mkdir -p $(2); rm -f $(1)/$(4)_retry_pins.txt $(1)/$(4)_retry_nets.txt; routed=0; \
+	for try in $$(seq $(KEPT_ROUTE_TRIES)); do \
 		echo "kept_route: $(3) to $(4), try $$try"; \
 		if FLOW_BUILD=$(1) ROUTE_INPUT=$(3) ROUTE_OUTPUT=$(4) ROUTE_RETRY_PINS=$(1)/$(4)_retry_pins.txt \
+			ROUTE_RETRY_NETS=$(1)/$(4)_retry_nets.txt \
 			$(OPENROAD) flow/kept_route.tcl > $(2)/$(4)_route.log 2>&1; then routed=1; break; fi; \
 		cp $(2)/$(4)_route.log $(2)/$(4)_route_try$$try.log; \
 		pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2)/$(4)_route.log | head -1); \
-		if [ -z "$$pin" ] || [ $$try = 4 ]; then tail -20 $(2)/$(4)_route.log; \
+		net=$$(sed -n 's/.*DRT-0218\] Guide is not connected to design for net \(.*\)$$/\1/p' $(2)/$(4)_route.log | head -1); \
+		if [ -z "$$pin$$net" ] || [ $$try = $(KEPT_ROUTE_TRIES) ]; then tail -20 $(2)/$(4)_route.log; \
 			echo "kept_route: failed, see $(2)/$(4)_route.log"; break; fi; \
-		echo "kept_route: stopped at $$pin without access point"; \
-		echo "$$pin" >> $(1)/$(4)_retry_pins.txt; \
+		if [ -n "$$pin" ]; then echo "kept_route: stopped at $$pin without access point"; \
+			echo "$$pin" >> $(1)/$(4)_retry_pins.txt; fi; \
+		if [ -n "$$net" ]; then echo "kept_route: stopped at net $$net, guides not connected"; \
+			echo "$$net" >> $(1)/$(4)_retry_nets.txt; fi; \
 	done; \
 	[ $$routed = 1 ]
 endef

@@ -38,6 +38,33 @@ if {[info exists ::env(ROUTE_RETRY_PINS)] && [file exists $::env(ROUTE_RETRY_PIN
     }
 }
 puts "kept_route: $taken wires taken off at pins without access"
+
+# Join the pin guides of nets that the router found disconnected
+# The incremental global route can give a net a pin guide on M1 in one global-routing cell and its
+# M2 guide in the next, so that the router stops with DRT-0218 (B0 on runs F04 and F05, net
+# _02701_: four pins within 3 um, two of them under an M1 guide whose M2 guide starts one cell to
+# the east). The make rule lists such a net in ROUTE_RETRY_NETS; each M1 guide of a listed net gets
+# an M2 guide over the same cell, which joins it to the M2 guides beside it.
+set joined 0
+if {[info exists ::env(ROUTE_RETRY_NETS)] && [file exists $::env(ROUTE_RETRY_NETS)]} {
+    set channel [open $::env(ROUTE_RETRY_NETS)]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    set m2 [[ord::get_db_tech] findLayer M2]
+    foreach name $names {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL"} {
+            error "kept_route: no net $name"
+        }
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] eq "M1"} {
+                odb::dbGuide_create $net $m2 $m2 [$guide getBox] 0
+                incr joined
+            }
+        }
+    }
+}
+puts "kept_route: $joined M2 guides added over M1 pin guides"
 set violations [eco_detail_route kept_route 12 $reports/${output}_route_drc.rpt 1]
 puts "kept_route: $violations router violations"
 write_stage $output
