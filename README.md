@@ -17,64 +17,52 @@ map).
 
 ## Status
 
-**Neither revision is signed off, and release 1.0 is not declared.** A0's
-fourth full pass, run F04, is run F03's detailed route (the stages up to it
-unchanged by content since commit `1ccd746`) with the routed repair back in
-the path to fill, built by the flow scripts of commit `f6eea44`, and went
-through the whole `signoff run` with the configuration of that commit:
-SIGNOFF FAIL (25 checks passed; `slack` failed on setup at SS and on the two pending hold rows that run F04 closed, which are now removed, so the same run against the renewed `signoff/pending` lists only open rows; `clocks` and `electrical` open). B0 was not built on run F04's database: its ECO ran
-(381 of 54,335 instances touched, setup +31.3 ps at SS and hold +2.0 ps at FF
-with 10 ps of uncertainty before its route), but its route did not end within
-the session, so B0 has no figures after routing, no sign-off and no hand-off
-views. No `--release` run was made. The RTL is frozen at commit `d455a7a`
-(`rtl/`, `macros/` and `design.json` have not changed since).
+**A0 is signed off: SIGNOFF PASS** (run F05, 28 checks passed, the whole
+`signoff run` on A0's final database, configuration of commit `RECORD_COMMIT`).
+A0's run F05 is run F04's routed repair, routed, plus the routed touch-up, a
+second local repair round whose 85 new cells were routed among the kept
+wires, built by the flow scripts of commit `2614957`. One project target is
+missed and listed in `signoff/pending`: the `l2_clk` skew, 116.8 ps at SS
+against 80 ps (project clock check), set by the macro clock pins, which
+review finding R10 keeps ahead of their drivers, against the register tree's
+late tail. B0 is being built on run F05's database; it has no sign-off yet,
+and no `--release` run and no hand-off views exist yet. Release 1.0 is not
+declared. The RTL is frozen at commit `d455a7a` (`rtl/`, `macros/` and
+`design.json` have not changed since).
 
-Closed in run F04 against run F03: hold at FF (+3.8 ps) and in shift mode,
-and two of the five slow register clock pins. Open in A0 (each a row of `signoff/pending`, with its
-figure and cause): setup at SS, −32.7 ps on 3 endpoints of the allocation
-loop, where the repair split a slow wire and the route of the whole block
-gave the split a 133.2 ps net; data-net transitions, 45 pins over 150 ps at
-SS (559 in run F03); three register clock pins over 60 ps at TT (worst
-78.4 ps), whose buffer stands at their net's driver; and clock skew, 115.3 ps
-against 80 (project check), set
-by the macro clock pins, which review finding R10 keeps ahead of their
-drivers, against the register tree's late tail.
+Closed in run F05 against run F04: setup at SS (+31.4 ps, from −32.7 ps),
+data-net transitions (0 pins over 150 ps at every corner, from 45 at SS) and
+the register clock pins at TT (worst 54.5 ps against 60, from 78.4 ps). The
+touch-up swaps the slowest paths' cells to SLVT (a swap keeps every wire),
+gives each slow data net a buffer for each cluster of its loads, and moves
+the clock pins' buffer to the pins. The run record (`runs/f05_touchup.rst`)
+has the causes, the first try (F05a) and the figures.
 
-The routed repair now extracts its parasitics in a session of its own: run
-F03's repair extracted in the session that then routed, and
-`extract_parasitics` drops the router's patches from the wires it reads,
-which is why the router had counted 2.3 million violations among the kept
-wires. Routing only the changes among kept wires still failed on this block
-(DRT-1231 in the third pass for A0's 740 new cells; DRT-0218 at once for
-B0's 304), so both route the whole block again from the global routes, which
-costs timing that the repair had counted on. The run record
-(`runs/f04_routed_repair.rst`) has the tries and the figures.
-
-| target | limit | A0 measured (F04) | A0 run | B0 measured | B0 run |
+| target | limit | A0 measured (F05) | A0 run | B0 measured | B0 run |
 |---|---|---|---|---|---|
-| intake rate | 4 points a cycle | 4.000 | bench `test=workload`, F04 | same RTL | none |
-| wave issue | 8 cycles a wave | 8.000 | bench `test=workload`, F04 | same RTL | none |
-| wave-done to record | 5 cycles | 3 | bench `test=workload`, F04 | same RTL | none |
-| coverage | 90% of lines and branches | 100%, 100% | F04 | same RTL | none |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | F04 | same RTL | none |
-| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | −32.7 ps on 3 endpoints of the allocation loop, **open**; met at TT and FF and in shift mode | F04 | +31.3 ps before its route, not routed | F04 (B0 ECO) |
-| hold at FF | met; 5 ps uncertainty (A0), 10 ps (B0) | met in every mode and corner (flow: +3.8 ps at FF) | F04 | +2.0 ps at 10 ps before its route, not routed | F04 (B0 ECO) |
-| data-net transition | 150 ps (A0), 100 ps (B0) | 45 pins over 150 ps at SS, worst 340.1 ps, **open** (559 in F03) | F04 | 20 pins over 100 ps before its route, not routed | F04 (B0 ECO) |
-| clock-pin transition at TT | 60 ps (command's limit) | 3 pins, worst 78.4 ps, **open** (5 and 135.1 ps in F03) | F04 | not built | none |
-| clock insertion at SS | 350 ps | 327.9 ps | F04, `make check-clock` | not built | none |
-| clock skew at SS | 80 ps | 115.3 ps, **open** | F04, `make check-clock` | not built | none |
-| static IR drop | 3% per rail (aim 2.5%) | 1.67% VSS, 1.20% VDD, met | F04 | not built | none |
-| routing | clean, signal layers M2 to M7 | 0 router violations, no opens or shorts, 628,337 um of wire | F04 | not built | none |
-| DRC, LVS | clean | clean on the 80 of 400 windows that the deck ran on; 88,243 markers in 18 rules that the command does not judge (LVS by tracing metal to pins) | F04 | not built | none |
-| power | at 900 MHz on the workload | 78.8 mW | F04 | not built | none |
-| die area | at most 36,800 um2 (54% outline) | 36,782 um2, 241.32 x 152.42 um | F04 | same outline | none |
-| utilization | 54% | 54.3% (sign-off figure) | F04 | not built | none |
-| outline | 1.6:1, long edges north and south | 236.95 x 147.96 um core, aspect 1.601 | F04 | same outline | none |
-| hold buffers | under 8% of cell area | 3.32% | F04, `make check-hold` | not built | none |
-| SLVT share | at most 28% of instances (aim 25%) | 2.2% | F04, `make check-vt` | not built | none |
+| intake rate | 4 points a cycle | 4.000 | bench `test=workload`, F05 | same RTL | none |
+| wave issue | 8 cycles a wave | 8.000 | bench `test=workload`, F05 | same RTL | none |
+| wave-done to record | 5 cycles | 3 | bench `test=workload`, F05 | same RTL | none |
+| coverage | 90% of lines and branches | 100%, 100% | F05 | same RTL | none |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | F05 | same RTL | none |
+| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | +31.4 ps (TT +176.8, FF +220.5; shift mode met) | F05 | +31.3 ps before its route, not routed | F04 (B0 ECO) |
+| hold at FF | met; 5 ps uncertainty (A0), 10 ps (B0) | +3.6 ps at FF, met in every mode and corner | F05 | +2.0 ps at 10 ps before its route, not routed | F04 (B0 ECO) |
+| data-net transition | 150 ps (A0), 100 ps (B0) | 0 pins over 150 ps at every corner (45 at SS in F04) | F05 | 20 pins over 100 ps before its route, not routed | F04 (B0 ECO) |
+| clock-pin transition at TT | 60 ps (command's limit) | 0 of 8,580 pins, worst 54.5 ps | F05 | not built | none |
+| clock insertion at SS | 350 ps | 329.3 ps | F05, `make check-clock` | not built | none |
+| clock skew at SS | 80 ps | 116.8 ps, **open** | F05, `make check-clock` | not built | none |
+| static IR drop | 3% per rail (aim 2.5%) | 1.67% VSS, 1.20% VDD, met | F05 | not built | none |
+| routing | clean, signal layers M2 to M7 | 0 router violations, no opens or shorts, 624,471 um of wire | F05 | not built | none |
+| DRC, LVS | clean | clean on the 80 of 400 windows that the deck ran on; 88,423 markers in 18 rules that the command does not judge (LVS by tracing metal to pins) | F05 | not built | none |
+| power | at 900 MHz on the workload | 78.8 mW | F05 | not built | none |
+| die area | at most 36,800 um2 (54% outline) | 36,782 um2, 241.32 x 152.42 um | F05 | same outline | none |
+| utilization | 54% | 54.4% (sign-off figure) | F05 | not built | none |
+| outline | 1.6:1, long edges north and south | 236.95 x 147.96 um core, aspect 1.601 | F05 | same outline | none |
+| hold buffers | under 8% of cell area | 3.32% | F05, `make check-hold` | not built | none |
+| SLVT share | at most 28% of instances (aim 25%) | 2.3% | F05, `make check-vt` | not built | none |
 | instances touched by B0 | at most 3% | | | 381 of 54,335 (0.7%) before its route | F04 (B0 ECO) |
-| instances | about 48,000 planned | 37,774 synthesized cells at W = 48, 48,964 routed standard cells | R01, F04 | not built | none |
-| synthesized cells | at most 96,000 (twice the planned size) | passes (`size` check) | F04 | same netlist | none |
+| instances | about 48,000 planned | 37,774 synthesized cells at W = 48 (37,763 in the sign-off synthesis), 49,049 routed standard cells | R01, F05 | not built | none |
+| synthesized cells | at most 96,000 (twice the planned size) | passes (`size` check) | F05 | same netlist | none |
 
 The specification plans about 48,000 instances. The cell ceiling of the limits
 is twice that, because synthesis settings alone move the count by half.
