@@ -18,7 +18,7 @@ map).
 ## Status
 
 **A0 is signed off: SIGNOFF PASS** (run F05, 28 checks passed, the whole
-`signoff run` on A0's final database, configuration of commit `RECORD_COMMIT`).
+`signoff run` on A0's final database, configuration and pending rows of commit `8584128`).
 A0's run F05 is run F04's routed repair, routed, plus the routed touch-up, a
 second local repair round whose 85 new cells were routed among the kept
 wires, built by the flow scripts of commit `2614957`. One project target is
