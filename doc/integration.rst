@@ -11,7 +11,7 @@ gives what you need to place, power, clock and test the block.
 
 Figures written as ``FIGURE(name)`` are to be measured on the final run of
 each revision and are not filled in yet; B0 has not been built. A figure that
-names run F02, F03 or F04 is A0's from that run. Every other number is a
+names run F02, F03, F04 or F05 is A0's from that run. Every other number is a
 target or a design value.
 
 Views
@@ -224,13 +224,13 @@ the drop has to be judged again on your map.
      - A0
      - B0
    * - total power at SS, workload at 900 MHz
-     - 78.8 mW (run F04)
+     - 78.8 mW (run F05)
      - FIGURE(power_mw_b0)
    * - static drop on ``VDD``, limit 3%
-     - 1.20% (run F04)
+     - 1.20% (run F05)
      - FIGURE(ir_vdd_pct_b0)
    * - static drop on ``VSS``, limit 3%
-     - 1.67% (run F04)
+     - 1.67% (run F05)
      - FIGURE(ir_vss_pct_b0)
 
 The drop limit of 3% a rail is the block's share. The chip's own drop comes
@@ -323,13 +323,13 @@ Revisions
      - 150 ps
      - 100 ps
    * - setup at SS, 35 ps uncertainty
-     - −32.7 ps on 3 endpoints, open (run F04)
+     - met, +31.4 ps (run F05)
      - FIGURE(setup_wns_b0)
    * - hold at FF
-     - met, +3.8 ps (run F04)
+     - met, +3.6 ps (run F05)
      - FIGURE(hold_wns_b0)
    * - data-net pins over the limit at SS
-     - 45 over 150 ps, open (run F04)
+     - 0 over 150 ps (run F05)
      - FIGURE(slew_pins_b0)
    * - instances touched by the ECO, at most 3%
      -
@@ -344,12 +344,12 @@ clock tree and logic.
 Open items
 ----------
 
-Neither revision is signed off yet. Each miss of a revision stands in
+A0 is signed off (run F05); B0 is not yet. Each miss of a revision stands in
 ``signoff/pending`` with its figure and cause, and the last whole run of each
 is recorded under ``runs/``. Three points concern you at the boundary:
 
 * The ``l2_clk`` skew widens the spread around the mean latency that your
-  interfaces see. In A0 it is 115.3 ps at SS (run F04, project clock check) against the
+  interfaces see. In A0 it is 116.8 ps at SS (run F05, project clock check) against the
   80 ps target.
 * B0 keeps A0's clock tree, so any clock-pin transition or skew that misses
   in A0 misses in B0 too, and the ECO cannot mend it.
