@@ -38,21 +38,18 @@ $(B0_BUILD)/eco_placed.odb: $(B0_KEYS)/eco.key
 	$(call b0_step,eco,B0_START_DB=$(B0_START)/final.odb B0_START_SPEF=$(B0_BUILD)/a0.spef,eco/b0.tcl)
 	@grep "^b0:" $(B0_LOGS)/eco.log
 
-# Detailed route
-# The unchanged nets first keep their wires (flow/kept_route.tcl, with its retries on pins without
-# access). Where the router stops otherwise (DRT-0218 on run F04's B0), the block is routed again
-# from its global routes by the flow's routed-repair route (flow/eco_route.tcl).
-$(B0_KEYS)/eco_route.key: $(B0_BUILD)/eco_placed.odb flow/kept_route.tcl flow/eco_route.tcl flow/eco_common.tcl \
-		flow/platform.tcl FORCE
+# Detailed route of the whole block
+# Every signal wire is taken off and the block is routed again from its global routes, with every
+# M1 pin guide joined to M2 (flow/kept_route.tcl). Keeping the unchanged wires did not serve B0's
+# 880 changed nets on run F05: the router stopped with DRT-0218 on net _02701_, whose pin guides
+# were not joined, and after 45 minutes with DRT-1231 on a pin without access point.
+$(B0_KEYS)/eco_route.key: $(B0_BUILD)/eco_placed.odb flow/kept_route.tcl flow/eco_common.tcl flow/platform.tcl FORCE
 	$(call flow_key,$^,eco_route $(ECO_ROUTE_PASSES))
 
 $(B0_BUILD)/eco.odb: $(B0_KEYS)/eco_route.key
-	@mkdir -p $(B0_LOGS)
-	@echo "b0: eco_route, unchanged nets keeping their wires"
-	@{ $(call kept_route,$(B0_BUILD),$(B0_LOGS),eco_placed,eco); } \
-		|| { echo "b0: eco_route again, every wire taken off"; \
-		FLOW_BUILD=$(B0_BUILD) $(OPENROAD) flow/eco_route.tcl > $(B0_LOGS)/eco_route_whole.log 2>&1 \
-		|| { tail -40 $(B0_LOGS)/eco_route_whole.log; echo "b0: eco_route failed, see $(B0_LOGS)/eco_route_whole.log"; exit 1; }; }
+	@echo "b0: eco_route, the whole block"
+	@$(call kept_route,$(B0_BUILD),$(B0_LOGS),eco_placed,eco,ROUTE_KEEP_WIRES=0 ROUTE_JOIN_PIN_GUIDES=1)
+	@grep "^kept_route:" $(B0_LOGS)/eco_route.log
 
 # Fill and final views, by the flow's fill stage
 $(B0_KEYS)/fill.key: $(B0_BUILD)/eco.odb flow/fill.tcl flow/finish.tcl flow/platform.tcl FORCE

@@ -89,8 +89,9 @@ $(FLOW_BUILD)/touchup_placed.odb: $(FLOW_KEYS)/touchup.key
 	$(call flow_stage,touchup)
 	@grep "^touchup:" $(FLOW_LOGS)/touchup.log | tail -12
 
-# Detailed route among the kept wires, as one shell command
-# $(1) build folder, $(2) log folder, $(3) input database name, $(4) output database name. A stop on
+# Detailed route of a repaired database, as one shell command
+# $(1) build folder, $(2) log folder, $(3) input database name, $(4) output database name, $(5)
+# settings for flow/kept_route.tcl (ROUTE_KEEP_WIRES=0 routes the whole block). A stop on
 # a pin without access point (DRT-1231) lists the pin, and one on a net with disconnected guides
 # (DRT-0218) the net, and starts again, KEPT_ROUTE_TRIES tries at most; the command fails on any
 # other stop.
@@ -100,7 +101,7 @@ define kept_route
 	for try in $$(seq $(KEPT_ROUTE_TRIES)); do \
 		echo "kept_route: $(3) to $(4), try $$try"; \
 		if FLOW_BUILD=$(1) ROUTE_INPUT=$(3) ROUTE_OUTPUT=$(4) ROUTE_RETRY_PINS=$(1)/$(4)_retry_pins.txt \
-			ROUTE_RETRY_NETS=$(1)/$(4)_retry_nets.txt \
+			ROUTE_RETRY_NETS=$(1)/$(4)_retry_nets.txt $(5) \
 			$(OPENROAD) flow/kept_route.tcl > $(2)/$(4)_route.log 2>&1; then routed=1; break; fi; \
 		cp $(2)/$(4)_route.log $(2)/$(4)_route_try$$try.log; \
 		pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2)/$(4)_route.log | head -1); \

@@ -1,4 +1,4 @@
-# Detailed route of a repaired database among the kept wires
+# Detailed route of a repaired database, among the kept wires or of the whole block
 #
 # Shared by the flow's routed touch-up and the B0 stage. Reads $ROUTE_INPUT.odb (the legalized
 # changes with their global routes) from the build folder and writes $ROUTE_OUTPUT.odb. Every
@@ -23,10 +23,10 @@ if {[info exists ::env(ROUTE_RETRY_PINS)] && [file exists $::env(ROUTE_RETRY_PIN
     set pins [split [string trim [read $channel]] \n]
     close $channel
     foreach pin $pins {
-        set name [string map {\\ {}} $pin]
-        set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        # The database keeps the netlist's escapes in names (g_slot\[11\]), as the router prints them.
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
         if {$inst eq "NULL"} {
-            error "kept_route: no instance for pin $name"
+            error "kept_route: no instance for pin $pin"
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -52,7 +52,7 @@ if {[info exists ::env(ROUTE_RETRY_NETS)] && [file exists $::env(ROUTE_RETRY_NET
     close $channel
     set m2 [[ord::get_db_tech] findLayer M2]
     foreach name $names {
-        set net [$block findNet [string map {\\ {}} $name]]
+        set net [$block findNet $name]
         if {$net eq "NULL"} {
             error "kept_route: no net $name"
         }
@@ -64,7 +64,43 @@ if {[info exists ::env(ROUTE_RETRY_NETS)] && [file exists $::env(ROUTE_RETRY_NET
         }
     }
 }
+# With ROUTE_JOIN_PIN_GUIDES=1 every net's M1 pin guides that no M2 guide overlaps get one, before
+# any stop (B0's route of the whole block).
+if {[info exists ::env(ROUTE_JOIN_PIN_GUIDES)] && $::env(ROUTE_JOIN_PIN_GUIDES) eq "1"} {
+    set m2 [[ord::get_db_tech] findLayer M2]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        set m1_boxes {}
+        set m2_boxes {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set layer [[$guide getLayer] getName]
+            if {$layer eq "M1"} {
+                lappend m1_boxes $box
+            } elseif {$layer eq "M2"} {
+                lappend m2_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        foreach box $m1_boxes {
+            set covered 0
+            foreach other $m2_boxes {
+                lassign $other x0 y0 x1 y1
+                if {$x0 < [$box xMax] && [$box xMin] < $x1 && $y0 < [$box yMax] && [$box yMin] < $y1} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} {
+                odb::dbGuide_create $net $m2 $m2 $box 0
+                incr joined
+            }
+        }
+    }
+}
 puts "kept_route: $joined M2 guides added over M1 pin guides"
-set violations [eco_detail_route kept_route 12 $reports/${output}_route_drc.rpt 1]
+set keep [expr {![info exists ::env(ROUTE_KEEP_WIRES)] || $::env(ROUTE_KEEP_WIRES) ne "0"}]
+set violations [eco_detail_route kept_route 12 $reports/${output}_route_drc.rpt $keep]
 puts "kept_route: $violations router violations"
 write_stage $output
