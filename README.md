@@ -101,17 +101,22 @@ of an own check passes only when its key is listed in `signoff/pending`, and
 about two hours from an empty build folder on 15 cores (synthesis to the
 power grid 4 minutes, placement 13, the tree 5, global route with repair 18,
 the detailed route 66 minutes on 12 threads, capped at five passes after the
-first by `DETAIL_ROUTE_PASSES`). Run F04 adds the routed repair in the path
-to fill: its extraction (4 minutes), the repair (14 minutes, `make flow-eco`)
-and the detailed route of the whole block again (58 minutes on 12 threads,
-`make flow-eco-route`, at most `ECO_ROUTE_PASSES` = 10 passes); the sign-off
-run took 31 minutes on 6 cores. `make signoff` was not run as one command in
-this state: run F04's stages were run through `make flow-final` on run F03's
-build folder, and the command and the own checks were run by hand as
-`scripts/signoff_all.sh` runs them for A0; B0's stage (`make b0-gds`) ran its
-ECO on run F04's database but its route did not end within the session.
-`make handoff` (`flow/handoff.mk`, or `make handoff-a0` and `make handoff-b0`
-alone) writes the hand-off views of A0 and B0; it was not run.
+first by `DETAIL_ROUTE_PASSES`). Run F04 added the routed repair: its
+extraction (4 minutes), the repair (14 minutes, `make flow-eco`) and the
+detailed route of the whole block again (58 minutes on 12 threads, `make
+flow-eco-route`, at most `ECO_ROUTE_PASSES` = 10 passes). Run F05 adds the
+routed touch-up: its extraction (4 minutes), the touch-up (8 minutes, `make
+flow-touchup`) and its route among the kept wires (37 minutes on 12 threads,
+`make flow-touchup-route`); fill, stream-out and the routed reports take
+about 10 minutes. A0's sign-off run took 41 minutes on 5 cores. B0's stage
+(`make b0-gds`) takes about 15 minutes for its extraction and ECO and an hour
+for its route of the whole block. `make signoff` was not run as one command
+in this state: run F05's stages were run through `make flow-final` on the
+build folder of runs F03 and F04, each stage rebuilt only where its inputs'
+content changed, and the sign-off command and the own checks were run by
+hand as `scripts/signoff_all.sh` runs them. `make handoff` (`flow/handoff.mk`,
+or `make handoff-a0` and `make handoff-b0` alone) writes the hand-off views
+of A0 and B0.
 
 The sign-off command is `signoff`, which this project needs on the path; only
 its SIGNOFF PASS verdict signs a revision off.
