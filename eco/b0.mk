@@ -51,12 +51,27 @@ $(B0_BUILD)/eco.odb: $(B0_KEYS)/eco_route.key
 	@$(call kept_route,$(B0_BUILD),$(B0_LOGS),eco_placed,eco,ROUTE_KEEP_WIRES=0 ROUTE_JOIN_PIN_GUIDES=1)
 	@grep "^kept_route:" $(B0_LOGS)/eco_route.log
 
+# Hold touch-up by threshold swaps on the routed database, on its own extraction
+$(B0_KEYS)/eco_spef.key: $(B0_BUILD)/eco.odb eco/extract.tcl flow/finish.tcl flow/platform.tcl FORCE
+	$(call flow_key,$^,eco_spef)
+
+$(B0_BUILD)/eco.spef: $(B0_KEYS)/eco_spef.key
+	$(call b0_step,eco_spef,EXTRACT_DB=$(B0_BUILD)/eco.odb EXTRACT_SPEF=$@,eco/extract.tcl)
+
+$(B0_KEYS)/hold_vt.key: $(B0_BUILD)/eco.odb $(B0_BUILD)/eco.spef eco/b0_hold_vt.tcl flow/eco_common.tcl \
+		$(BACKEND_COMMON) constraints/b0_func.sdc FORCE
+	$(call flow_key,$^,hold_vt)
+
+$(B0_BUILD)/eco_vt.odb: $(B0_KEYS)/hold_vt.key
+	$(call b0_step,hold_vt,,eco/b0_hold_vt.tcl)
+	@grep "^hold_vt:" $(B0_LOGS)/hold_vt.log
+
 # Fill and final views, by the flow's fill stage
-$(B0_KEYS)/fill.key: $(B0_BUILD)/eco.odb flow/fill.tcl flow/finish.tcl flow/platform.tcl FORCE
+$(B0_KEYS)/fill.key: $(B0_BUILD)/eco_vt.odb flow/fill.tcl flow/finish.tcl flow/platform.tcl FORCE
 	$(call flow_key,$^,fill)
 
 $(B0_BUILD)/final.odb $(B0_BUILD)/final.def $(B0_BUILD)/final.v &: $(B0_KEYS)/fill.key
-	$(call b0_step,fill,FILL_INPUT=eco,flow/fill.tcl)
+	$(call b0_step,fill,FILL_INPUT=eco_vt,flow/fill.tcl)
 
 # B0's extracted wires
 $(B0_KEYS)/final_spef.key: $(B0_BUILD)/final.odb eco/extract.tcl flow/platform.tcl FORCE
