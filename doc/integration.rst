@@ -10,8 +10,8 @@ given in the interface specification (*Bergelmir-WP interface*). This document
 gives what you need to place, power, clock and test the block.
 
 Figures written as ``FIGURE(name)`` are to be measured on the final run of
-each revision and are not filled in yet; B0 has not been built. A figure that
-names run F02, F03, F04 or F05 is A0's from that run. Every other number is a
+each revision and are not filled in yet. A figure that names run F02, F03,
+F04 or F05 is A0's from that run; one that names B0 on run F05 is B0's. Every other number is a
 target or a design value.
 
 Views
@@ -225,13 +225,13 @@ the drop has to be judged again on your map.
      - B0
    * - total power at SS, workload at 900 MHz
      - 78.8 mW (run F05)
-     - FIGURE(power_mw_b0)
+     - 79.0 mW (B0 on run F05)
    * - static drop on ``VDD``, limit 3%
      - 1.20% (run F05)
-     - FIGURE(ir_vdd_pct_b0)
+     - 1.20% (B0 on run F05)
    * - static drop on ``VSS``, limit 3%
      - 1.67% (run F05)
-     - FIGURE(ir_vss_pct_b0)
+     - 1.67% (B0 on run F05)
 
 The drop limit of 3% a rail is the block's share. The chip's own drop comes
 on top of it.
@@ -324,16 +324,16 @@ Revisions
      - 100 ps
    * - setup at SS, 35 ps uncertainty
      - met, +31.4 ps (run F05)
-     - FIGURE(setup_wns_b0)
+     - met, +29.5 ps (B0 on run F05)
    * - hold at FF
      - met, +3.6 ps (run F05)
-     - FIGURE(hold_wns_b0)
+     - met, +1.0 ps (B0 on run F05)
    * - data-net pins over the limit at SS
      - 0 over 150 ps (run F05)
-     - FIGURE(slew_pins_b0)
+     - 41 data pins over 100 ps (4 over 150 ps), open (B0 on run F05)
    * - instances touched by the ECO, at most 3%
      -
-     - FIGURE(touched_b0)
+     - 519 of 54,420, 0.95% (B0 on run F05)
 
 B0 adds and resizes cells only. A0's other cells keep their places, the clock
 tree keeps its cells and connections, and no more than 3% of A0's instances

@@ -18,51 +18,61 @@ map).
 ## Status
 
 **A0 is signed off: SIGNOFF PASS** (run F05, 28 checks passed, the whole
-`signoff run` on A0's final database, configuration and pending rows of commit `8584128`).
-A0's run F05 is run F04's routed repair, routed, plus the routed touch-up, a
-second local repair round whose 85 new cells were routed among the kept
-wires, built by the flow scripts of commit `2614957`. One project target is
-missed and listed in `signoff/pending`: the `l2_clk` skew, 116.8 ps at SS
+`signoff run` on A0's final database, configuration and pending rows of
+commit `8584128`), and its `--release` run passed too (29 checks). A0's run
+F05 is run F04's routed repair, routed, plus the routed touch-up, a second
+local repair round whose 85 new cells were routed among the kept wires,
+built by the flow scripts of commit `2614957`. One project target is missed
+in A0 and listed in `signoff/pending`: the `l2_clk` skew, 116.8 ps at SS
 against 80 ps (project clock check), set by the macro clock pins, which
 review finding R10 keeps ahead of their drivers, against the register tree's
-late tail. B0 is being built on run F05's database; it has no sign-off yet,
-and no `--release` run and no hand-off views exist yet. Release 1.0 is not
-declared. The RTL is frozen at commit `d455a7a` (`rtl/`, `macros/` and
-`design.json` have not changed since).
+late tail.
+
+**B0 is not signed off.** Its ECO on run F05's database (519 of 54,420
+instances touched, 0.95%), its whole-block route, clean, and its hold
+touch-up by two RVT swaps went through the whole sign-off run: **SIGNOFF OPEN**
+(28 checks passed, `electrical` open on its pending row; configuration and
+pending rows of commit `b54d832`). Open in B0: 4 pins over 150 ps at
+SS (worst 178.4 ps, on the ECO's cluster buffers), 41 data pins over B0's
+100 ps at SS (project check), and the skew that it keeps from A0 (115.8 ps).
+B0's `--release` run fails on the 4 pins. So release 1.0 is not declared.
+The hand-off views of both revisions are written (`make handoff`). The RTL
+is frozen at commit `d455a7a` (`rtl/`, `macros/` and `design.json` have not
+changed since).
 
 Closed in run F05 against run F04: setup at SS (+31.4 ps, from −32.7 ps),
 data-net transitions (0 pins over 150 ps at every corner, from 45 at SS) and
 the register clock pins at TT (worst 54.5 ps against 60, from 78.4 ps). The
 touch-up swaps the slowest paths' cells to SLVT (a swap keeps every wire),
 gives each slow data net a buffer for each cluster of its loads, and moves
-the clock pins' buffer to the pins. The run record (`runs/f05_touchup.rst`)
-has the causes, the first try (F05a) and the figures.
+the clock pins' buffer to the pins. The run records (`runs/f05_touchup.rst`,
+`runs/f05_b0.rst`) have the causes, the tries and the figures.
 
 | target | limit | A0 measured (F05) | A0 run | B0 measured | B0 run |
 |---|---|---|---|---|---|
-| intake rate | 4 points a cycle | 4.000 | bench `test=workload`, F05 | same RTL | none |
-| wave issue | 8 cycles a wave | 8.000 | bench `test=workload`, F05 | same RTL | none |
-| wave-done to record | 5 cycles | 3 | bench `test=workload`, F05 | same RTL | none |
-| coverage | 90% of lines and branches | 100%, 100% | F05 | same RTL | none |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | F05 | same RTL | none |
-| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | +31.4 ps (TT +176.8, FF +220.5; shift mode met) | F05 | +31.3 ps before its route, not routed | F04 (B0 ECO) |
-| hold at FF | met; 5 ps uncertainty (A0), 10 ps (B0) | +3.6 ps at FF, met in every mode and corner | F05 | +2.0 ps at 10 ps before its route, not routed | F04 (B0 ECO) |
-| data-net transition | 150 ps (A0), 100 ps (B0) | 0 pins over 150 ps at every corner (45 at SS in F04) | F05 | 20 pins over 100 ps before its route, not routed | F04 (B0 ECO) |
-| clock-pin transition at TT | 60 ps (command's limit) | 0 of 8,580 pins, worst 54.5 ps | F05 | not built | none |
-| clock insertion at SS | 350 ps | 329.3 ps | F05, `make check-clock` | not built | none |
-| clock skew at SS | 80 ps | 116.8 ps, **open** | F05, `make check-clock` | not built | none |
-| static IR drop | 3% per rail (aim 2.5%) | 1.67% VSS, 1.20% VDD, met | F05 | not built | none |
-| routing | clean, signal layers M2 to M7 | 0 router violations, no opens or shorts, 624,471 um of wire | F05 | not built | none |
-| DRC, LVS | clean | clean on the 80 of 400 windows that the deck ran on; 88,423 markers in 18 rules that the command does not judge (LVS by tracing metal to pins) | F05 | not built | none |
-| power | at 900 MHz on the workload | 78.8 mW | F05 | not built | none |
-| die area | at most 36,800 um2 (54% outline) | 36,782 um2, 241.32 x 152.42 um | F05 | same outline | none |
-| utilization | 54% | 54.4% (sign-off figure) | F05 | not built | none |
-| outline | 1.6:1, long edges north and south | 236.95 x 147.96 um core, aspect 1.601 | F05 | same outline | none |
-| hold buffers | under 8% of cell area | 3.32% | F05, `make check-hold` | not built | none |
-| SLVT share | at most 28% of instances (aim 25%) | 2.3% | F05, `make check-vt` | not built | none |
-| instances touched by B0 | at most 3% | | | 381 of 54,335 (0.7%) before its route | F04 (B0 ECO) |
-| instances | about 48,000 planned | 37,774 synthesized cells at W = 48 (37,763 in the sign-off synthesis), 49,049 routed standard cells | R01, F05 | not built | none |
-| synthesized cells | at most 96,000 (twice the planned size) | passes (`size` check) | F05 | same netlist | none |
+| intake rate | 4 points a cycle | 4.000 | bench `test=workload`, F05 | same RTL | F05 B0 |
+| wave issue | 8 cycles a wave | 8.000 | bench `test=workload`, F05 | same RTL | F05 B0 |
+| wave-done to record | 5 cycles | 3 | bench `test=workload`, F05 | same RTL | F05 B0 |
+| coverage | 90% of lines and branches | 100%, 100% | F05 | same RTL | F05 B0 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | F05 | same RTL | F05 B0 |
+| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | +31.4 ps (TT +176.8, FF +220.5; shift mode met) | F05 | +29.5 ps (TT +177.3 ps, FF +221.9 ps; shift mode met) | F05 B0 |
+| hold at FF | met; 5 ps uncertainty (A0), 10 ps (B0) | +3.6 ps at FF, met in every mode and corner | F05 | +1.0 ps at FF with 10 ps of uncertainty, met in every mode and corner | F05 B0 |
+| data-net transition | 150 ps (A0), 100 ps (B0) | 0 pins over 150 ps at every corner (45 at SS in F04) | F05 | 41 data pins over 100 ps at SS, worst 178.4 ps, **open**; 4 pins over 150 ps at SS, **open**, 0 at TT and FF | F05 B0, `make b0-checks` |
+| clock-pin transition at TT | 60 ps (command's limit) | 0 of 8,580 pins, worst 54.5 ps | F05 | 0 pins over 60 ps, worst 53.5 ps | F05 B0 |
+| clock insertion at SS | 350 ps | 329.3 ps | F05, `make check-clock` | 328.7 ps | F05 B0, `make b0-checks` |
+| clock skew at SS | 80 ps | 116.8 ps, **open** | F05, `make check-clock` | 115.8 ps, **open** (A0's tree) | F05 B0, `make b0-checks` |
+| static IR drop | 3% per rail (aim 2.5%) | 1.67% VSS, 1.20% VDD, met | F05 | 1.67% VSS, 1.20% VDD, met | F05 B0 |
+| routing | clean, signal layers M2 to M7 | 0 router violations, no opens or shorts, 624,471 um of wire | F05 | 0 router violations, 625,305 um of wire | F05 B0 |
+| DRC, LVS | clean | clean on the 80 of 400 windows that the deck ran on; 88,423 markers in 18 rules that the command does not judge (LVS by tracing metal to pins) | F05 | clean on 80 of 400 windows; 88,144 markers in the 18 stock rules | F05 B0 |
+| power | at 900 MHz on the workload | 78.8 mW | F05 | 79.0 mW | F05 B0 |
+| die area | at most 36,800 um2 (54% outline) | 36,782 um2, 241.32 x 152.42 um | F05 | same outline (frozen check passed) | F05 B0 |
+| utilization | 54% | 54.4% (sign-off figure) | F05 | 54.5% (sign-off figure) | F05 B0 |
+| outline | 1.6:1, long edges north and south | 236.95 x 147.96 um core, aspect 1.601 | F05 | same outline | F05 B0 |
+| hold buffers | under 8% of cell area | 3.32% | F05, `make check-hold` | 3.39% | F05 B0, `make b0-checks` |
+| SLVT share | at most 28% of instances (aim 25%) | 2.3% | F05, `make check-vt` | 2.2% | F05 B0, `make b0-checks` |
+| instances touched by B0 | at most 3% | | | 519 of 54,420 (0.95%) | F05 B0, `make b0-checks` |
+| instances | about 48,000 planned | 37,774 synthesized cells at W = 48 (37,763 in the sign-off synthesis), 49,049 routed standard cells | R01, F05 | 49,851 standard-cell instances with taps | F05 B0 |
+| synthesized cells | at most 96,000 (twice the planned size) | passes (`size` check) | F05 | same netlist | F05 B0 |
 
 The specification plans about 48,000 instances. The cell ceiling of the limits
 is twice that, because synthesis settings alone move the count by half.
@@ -74,8 +84,14 @@ power grid), `runs/f02_setup_loop.rst` (the allocation loop, with
 `runs/f03_routed_repair.rst` (run F03's stages, the routed repair and its
 route, and run F03's sign-off), and `runs/f04_routed_repair.rst` (why the
 router failed among kept wires, the repair back in the path, its route,
-B0's ECO on it, and run F04's sign-off, excerpt in `runs/f04_signoff.txt`).
-The figures of the table come from commit `f6eea44`, run F04.
+B0's ECO on it, and run F04's sign-off, excerpt in `runs/f04_signoff.txt`),
+`runs/f05_touchup.rst` (the touch-up, its route among the kept wires and
+A0's sign-off, excerpts in `runs/f05_signoff.txt`, `runs/f05_release_a0.txt`
+and `runs/f05_handoff_a0.txt`) and `runs/f05_b0.rst` (B0's ECO, route, hold
+touch-up and sign-off, excerpts in `runs/f05_b0_signoff.txt` and
+`runs/f05_b0_release.txt`). A0's figures come from run F05 (database of the
+flow scripts of commit `2614957`), B0's from B0 on run F05 (scripts of
+commit `b54d832`).
 
 ## Using the repository
 
@@ -90,8 +106,9 @@ mutants, and beside it the flow through placement in its own build folder
 bench, size, placement and the locked goals on the placed database. CI places
 without timing-driven placement and without the transition repair after it,
 which take 20 minutes in the flow; `make signoff` runs both. On a clean
-clone of commit `08e6453` it took 12 minutes 20 seconds on 15 cores (exit 0),
-with the machine otherwise idle.
+clone of commit `0400c6d` it took 12 minutes 53 seconds on 15 cores (exit 0)
+while B0's route ran beside it (12 minutes 20 seconds on an idle machine for
+commit `08e6453`).
 
 `make signoff` rebuilds every result from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks on A0, then builds B0 from A0's
