@@ -164,7 +164,7 @@ pass; the data-net check fails (41 pins over 100 ps at SS, pending row
 328.7 ps), as in A0.
 
 B0's release run (``--release``, same configuration; excerpt in
-``runs/f05_b0_release.txt``) failed on ``electrical``, the 4 pins over 150 ps at SS, since the release bars take no pending row. The hand-off views of B0 and
+``runs/f05_b0_release.txt``) ended SIGNOFF FAIL (29 checks passed, ``electrical`` failed on the 4 pins over 150 ps at SS), since the release bars take no pending row. The hand-off views of B0 and
 its change list are written (``make handoff-b0``; 49,492 standard cells
 without fill, taps and ties, 2 of them RVT).
 

@@ -35,7 +35,8 @@ touch-up by two RVT swaps went through the whole sign-off run: **SIGNOFF OPEN**
 pending rows of commit `b54d832`). Open in B0: 4 pins over 150 ps at
 SS (worst 178.4 ps, on the ECO's cluster buffers), 41 data pins over B0's
 100 ps at SS (project check), and the skew that it keeps from A0 (115.8 ps).
-B0's `--release` run fails on the 4 pins. So release 1.0 is not declared.
+B0's `--release` run ends SIGNOFF FAIL on the 4 pins (29 checks passed,
+`electrical` failed). So release 1.0 is not declared.
 The hand-off views of both revisions are written (`make handoff`). The RTL
 is frozen at commit `d455a7a` (`rtl/`, `macros/` and `design.json` have not
 changed since).
