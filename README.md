@@ -107,9 +107,8 @@ mutants, and beside it the flow through placement in its own build folder
 bench, size, placement and the locked goals on the placed database. CI places
 without timing-driven placement and without the transition repair after it,
 which take 20 minutes in the flow; `make signoff` runs both. On a clean
-clone of commit `0400c6d` it took 12 minutes 53 seconds on 15 cores (exit 0)
-while B0's route ran beside it (12 minutes 20 seconds on an idle machine for
-commit `08e6453`).
+clone of commit `59ca1ce` it took about 12 minutes on 15 cores (exit 0), and
+12 minutes 53 seconds for commit `0400c6d` while B0's route ran beside it.
 
 `make signoff` rebuilds every result from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks on A0, then builds B0 from A0's
