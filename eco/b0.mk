@@ -29,8 +29,8 @@ $(B0_BUILD)/a0.spef: $(B0_KEYS)/a0_spef.key
 	$(call b0_step,a0_spef,EXTRACT_DB=$(B0_START)/final.odb EXTRACT_SPEF=$@,eco/extract.tcl)
 
 # ECO on the routed database, up to its legalized changes and their global routes
-$(B0_KEYS)/eco.key: $(B0_START)/final.odb $(B0_BUILD)/a0.spef eco/b0.tcl flow/eco_common.tcl flow/touchup_common.tcl \
-		$(BACKEND_COMMON) constraints/b0_func.sdc FORCE
+$(B0_KEYS)/eco.key: $(B0_START)/final.odb $(B0_BUILD)/a0.spef eco/b0.tcl eco/b0_common.tcl flow/eco_common.tcl \
+		flow/touchup_common.tcl $(BACKEND_COMMON) constraints/b0_func.sdc FORCE
 	@mkdir -p $(B0_KEYS)
 	$(call flow_key,$^,eco)
 
@@ -51,14 +51,41 @@ $(B0_BUILD)/eco.odb: $(B0_KEYS)/eco_route.key
 	@$(call kept_route,$(B0_BUILD),$(B0_LOGS),eco_placed,eco,ROUTE_KEEP_WIRES=0 ROUTE_JOIN_PIN_GUIDES=1)
 	@grep "^kept_route:" $(B0_LOGS)/eco_route.log
 
-# Hold touch-up by threshold swaps on the routed database, on its own extraction
+# Extracted wires of B0's route
 $(B0_KEYS)/eco_spef.key: $(B0_BUILD)/eco.odb eco/extract.tcl flow/finish.tcl flow/platform.tcl FORCE
 	$(call flow_key,$^,eco_spef)
 
 $(B0_BUILD)/eco.spef: $(B0_KEYS)/eco_spef.key
 	$(call b0_step,eco_spef,EXTRACT_DB=$(B0_BUILD)/eco.odb EXTRACT_SPEF=$@,eco/extract.tcl)
 
-$(B0_KEYS)/hold_vt.key: $(B0_BUILD)/eco.odb $(B0_BUILD)/eco.spef eco/b0_hold_vt.tcl flow/eco_common.tcl \
+# Routed touch-up: larger drivers and cluster buffers on the data nets that the route left over
+# 85 ps at SS, judged on its extracted wires (eco/b0_touchup.tcl)
+$(B0_KEYS)/touchup.key: $(B0_BUILD)/eco.odb $(B0_BUILD)/eco.spef eco/b0_touchup.tcl eco/b0_common.tcl \
+		flow/eco_common.tcl flow/touchup_common.tcl $(BACKEND_COMMON) constraints/b0_func.sdc FORCE
+	$(call flow_key,$^,touchup)
+
+$(B0_BUILD)/touchup_placed.odb: $(B0_KEYS)/touchup.key
+	$(call b0_step,touchup,,eco/b0_touchup.tcl)
+	@grep "^b0_touchup:" $(B0_LOGS)/touchup.log | tail -16
+
+# Detailed route of the touch-up among the kept wires
+$(B0_KEYS)/touchup_route.key: $(B0_BUILD)/touchup_placed.odb flow/kept_route.tcl flow/eco_common.tcl \
+		flow/platform.tcl FORCE
+	$(call flow_key,$^,touchup_route $(ECO_ROUTE_PASSES))
+
+$(B0_BUILD)/touchup.odb: $(B0_KEYS)/touchup_route.key
+	@echo "b0: touchup_route, among the kept wires"
+	@$(call kept_route,$(B0_BUILD),$(B0_LOGS),touchup_placed,touchup)
+	@grep "^kept_route:" $(B0_LOGS)/touchup_route.log
+
+$(B0_KEYS)/touchup_spef.key: $(B0_BUILD)/touchup.odb eco/extract.tcl flow/finish.tcl flow/platform.tcl FORCE
+	$(call flow_key,$^,touchup_spef)
+
+$(B0_BUILD)/touchup.spef: $(B0_KEYS)/touchup_spef.key
+	$(call b0_step,touchup_spef,EXTRACT_DB=$(B0_BUILD)/touchup.odb EXTRACT_SPEF=$@,eco/extract.tcl)
+
+# Hold touch-up by threshold swaps on the routed database, on its own extraction
+$(B0_KEYS)/hold_vt.key: $(B0_BUILD)/touchup.odb $(B0_BUILD)/touchup.spef eco/b0_hold_vt.tcl flow/eco_common.tcl \
 		$(BACKEND_COMMON) constraints/b0_func.sdc FORCE
 	$(call flow_key,$^,hold_vt)
 

@@ -10,6 +10,7 @@ source flow/platform.tcl
 source flow/backend.tcl
 source flow/eco_common.tcl
 source flow/touchup_common.tcl
+source eco/b0_common.tcl
 set start_spef $::env(B0_START_SPEF)
 set reports $build/reports
 file mkdir $reports
@@ -40,14 +41,7 @@ puts "b0: [dict size $before] A0 instances without fill"
 # data pins that a repair may have to buffer, and no repair resizes a cell that drives a clock net.
 # The tree is compared with A0's after the repairs.
 lassign [eco_clock_tree] tree_nets tree_cells
-foreach name [dict keys $tree_nets] {
-    [$block findNet $name] setDoNotTouch 1
-}
-dict for {name master} $tree_cells {
-    if {![string match ICG* $master]} {
-        [$block findInst $name] setDoNotTouch 1
-    }
-}
+b0_hold_tree $tree_nets $tree_cells
 puts "b0: clock tree of [dict size $tree_nets] nets and [dict size $tree_cells] cells held"
 
 eco_start_route
@@ -101,29 +95,7 @@ puts "b0: $added cells added, $resized resized"
 eco_legalize $kept
 
 # Check that the clock tree is A0's
-lassign [eco_clock_tree] after_nets after_cells
-set tree_changes 0
-dict for {name sinks} $tree_nets {
-    if {![dict exists $after_nets $name] || [dict get $after_nets $name] ne $sinks} {
-        puts "b0: clock net $name changed"
-        incr tree_changes
-    }
-}
-dict for {name master} $tree_cells {
-    if {![dict exists $after_cells $name] || [dict get $after_cells $name] ne $master} {
-        puts "b0: clock cell $name changed"
-        incr tree_changes
-    }
-}
-if {$tree_changes || [dict size $after_nets] != [dict size $tree_nets]} {
-    error "b0: the clock tree changed in $tree_changes places"
-}
-foreach name [dict keys $tree_nets] {
-    [$block findNet $name] setDoNotTouch 0
-}
-dict for {name master} $tree_cells {
-    [$block findInst $name] setDoNotTouch 0
-}
+b0_check_tree b0 $tree_nets $tree_cells
 
 # Route the changed nets globally
 # flow/eco_route.tcl routes the block in detail and flow/fill.tcl fills it and writes B0's views.

@@ -1,0 +1,73 @@
+# Procedures shared by B0's ECO stages
+
+# Hold the clock tree: its nets and buffers are dont_touch. The clock gates stay free, because their
+# test enables are data pins that a repair may have to buffer, and no repair resizes a cell that
+# drives a clock net.
+proc b0_hold_tree {tree_nets tree_cells} {
+    set block [ord::get_db_block]
+    foreach name [dict keys $tree_nets] {
+        [$block findNet $name] setDoNotTouch 1
+    }
+    dict for {name master} $tree_cells {
+        if {![string match ICG* $master]} {
+            [$block findInst $name] setDoNotTouch 1
+        }
+    }
+}
+
+# Check that the clock tree is the one recorded before the repairs, and free it again
+proc b0_check_tree {tag tree_nets tree_cells} {
+    set block [ord::get_db_block]
+    lassign [eco_clock_tree] after_nets after_cells
+    set tree_changes 0
+    dict for {name sinks} $tree_nets {
+        if {![dict exists $after_nets $name] || [dict get $after_nets $name] ne $sinks} {
+            puts "$tag: clock net $name changed"
+            incr tree_changes
+        }
+    }
+    dict for {name master} $tree_cells {
+        if {![dict exists $after_cells $name] || [dict get $after_cells $name] ne $master} {
+            puts "$tag: clock cell $name changed"
+            incr tree_changes
+        }
+    }
+    if {$tree_changes || [dict size $after_nets] != [dict size $tree_nets]} {
+        error "$tag: the clock tree changed in $tree_changes places"
+    }
+    foreach name [dict keys $tree_nets] {
+        [$block findNet $name] setDoNotTouch 0
+    }
+    dict for {name master} $tree_cells {
+        [$block findInst $name] setDoNotTouch 0
+    }
+}
+
+# Buffer slow data nets at their driver
+# A net still over the bound (ps, at the slow corner) after larger drivers and cluster buffers is
+# most often driven by a register, which keeps its size under the frozen tree, with its loads
+# close by: a BUFx4f beside the driver takes all its loads, and the register then drives a short
+# stub. Clock nets (the keys of tree_nets) are left alone. Gives the number of buffers.
+proc b0_buffer_at_drivers {bound tree_nets name} {
+    set_max_transition $bound [current_design]
+    set slow {}
+    dict for {net_name net} [eco_slow_nets] {
+        if {[dict exists $tree_nets $net_name]} {
+            continue
+        }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $drivers] != 1 || ![llength $loads]} {
+            continue
+        }
+        lappend slow [list $net [lindex $drivers 0] $loads]
+    }
+    foreach entry $slow {
+        lassign $entry net driver loads
+        lassign [pin_place $driver] dx dy
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins $loads \
+            -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
+            -buffer_name $name -net_name ${name}_net
+    }
+    return [llength $slow]
+}
