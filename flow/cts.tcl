@@ -374,7 +374,12 @@ estimate_parasitics -placement
 # of its own beside the pin, and that buffer's input is what moves on the tree.
 set lead 27.0
 set nets [tree_nets l2_clk]
-set macros [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]]
+# The macros go in the order of their names, so that the buffers' names and the taps that each
+# takes repeat from run to run. Sorted as object handles, the order followed the instances'
+# addresses in memory: two runs of this stage on the same input hung two macros on other taps.
+set macros [lmap entry [lsort -unique -index 0 [lmap entry $macro_clocks {
+    list [[lindex $entry 0] getName] [lindex $entry 0]
+}]] {lindex $entry 1}]
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set index 0
 foreach inst $macros {
