@@ -18,12 +18,12 @@ if [ -f "$pending" ]; then
   open_keys=$(awk '!/^#/ && NF && $1 !~ /:/ {print $1}' "$pending")
 fi
 
-# Run the signoff command on one level
+# Run the signoff command on one level with the given number of jobs
 run_signoff() {
-  local config=$1 out=$2
-  shift 2
+  local config=$1 out=$2 jobs=$3
+  shift 3
   echo "signoff: running $config"
-  if ! signoff run "$config" -j 8 --out "$out" $record "$@"; then
+  if ! signoff run "$config" -j "$jobs" --out "$out" $record "$@"; then
     echo "signoff: the command failed on $config"
     status=1
   fi
@@ -57,17 +57,26 @@ run_checks() {
   done
 }
 
+# B0 is built from A0's routed database beside A0's sign-off, which then takes four jobs, so that
+# B0's detailed route (twelve threads) and the command share the cores. The A0 check targets
+# build no file that B0's rules build.
+mkdir -p build/b0
+echo "signoff: building B0 beside A0's sign-off, log in build/b0/build.log"
+make --no-print-directory b0-gds > build/b0/build.log 2>&1 &
+b0_build=$!
+
 # A0
-run_signoff signoff/bergelmir_wp.toml build/signoff/full
+run_signoff signoff/bergelmir_wp.toml build/signoff/full 4
 run_checks A0 "" build/checks/logs check-scan check-xprop check-clock check-vt check-hold check-outline
 
-# B0, built from A0's routed database
-if make --no-print-directory b0-gds; then
-  run_signoff signoff/bergelmir_wp_b0.toml build/signoff/b0 -D a0=build/flow -D b0=build/b0
+# B0
+if wait "$b0_build"; then
+  run_signoff signoff/bergelmir_wp_b0.toml build/signoff/b0 8 -D a0=build/flow -D b0=build/b0
   run_checks B0 b0- build/checks_b0/logs check-scan check-xprop check-clock check-vt check-hold check-outline \
     check-data-slew check-touched
 else
-  echo "signoff: B0 did not build"
+  tail -20 build/b0/build.log
+  echo "signoff: B0 did not build, see build/b0/build.log"
   status=1
 fi
 
