@@ -168,6 +168,65 @@ B0's release run (``--release``, same configuration; excerpt in
 its change list are written (``make handoff-b0``; 49,492 standard cells
 without fill, taps and ties, 2 of them RVT).
 
-What B0 still needs: a routed round on the long input stubs of its cluster
-buffers (a repeater on each stub that its route made slow, routed among the
-kept wires), then its sign-off and release runs again.
+Routed touch-up
+---------------
+
+The round that the list above asked for is a stage of its own,
+``eco/b0_touchup.tcl`` (commit ``5851979``), on B0's routed ECO and its
+extraction, with B0's constraints. It picks the data nets with a pin over
+95 ps at SS on the extracted wires (a first try that picked them at 85 ps
+stopped, since it would have touched over 1,000 cells) and aims at 85 ps:
+
+- at its start, on the routed ECO: 6,548 data pins over 85 ps, 314 over
+  95 ps, 44 over 100 ps and 4 over 150 ps at SS;
+- 55 nets got a larger driver, 66 load-cluster buffers went on 47 nets
+  (``b0_touchup_cluster*``, clusters within 20 um, repeaters for those over
+  40 um away) and 17 buffers beside their drivers (``b0_touchup_drive*``);
+- setup at SS (margin 10 ps) and hold at FF with 10 ps of uncertainty
+  (margin 2 ps) repaired, then legalized; the clock tree checked unchanged;
+- by the estimate after it: 0 data pins over 100 ps and 20 over 95 ps,
+  setup +29.5 ps, hold +2.2 ps;
+- 95 cells added, 58 resized, 267 nets changed, and their wires taken off.
+
+Its route among the kept wires (``flow/kept_route.tcl``) was clean at the
+first try: 2,378, 180, 110, 2 and 0 router violations after its passes,
+35.3 minutes on 12 threads, 27.4 GB at peak, 38.0 minutes for the make
+rule. The hold touch-up (``eco/b0_hold_vt.tcl``) now reads the touched-up
+database and its extraction: one RVT swap (``held_data[82]``) took hold at
+FF from +0.8 ps to +2.0 ps, with setup at SS at +29.9 ps.
+
+The whole ``signoff run`` on that final database (``make b0-signoff
+SIGNOFF_RECORD=1``, configuration and pending rows of commit ``f437595``,
+29 minutes on 8 cores; excerpt in ``runs/f05_b0_signoff.txt``, B0's rows of
+``runs/signoff.csv``)::
+
+    SIGNOFF PASS bergelmir_wp_b0: 29 passed
+
+with setup +29.9 ps at SS, hold +2.0 ps at FF with 10 ps of uncertainty,
+0 pins over 150 ps at every corner, 79.01 mW, 7,565.1 um2 of cells and
+624,389 um of wire. A first run failed ``electrical`` only because its
+pending row for the 4 slow pins matched no failure any more; the row was
+removed.
+
+The project's checks on it: scan, X propagation, SLVT share (2.2%, one RVT
+cell), hold-buffer area (3.40%), outline (54.5%, aspect 1.601) and touched
+instances (663 of 54,420, 1.22%: 538 added, 125 resized, 47 moved) pass.
+The data-net check fails on 1 pin, 121.5 ps at SS at
+``b0_touchup_cluster23612/A`` (net ``_12841_``): that repeater lies 32 um
+(Manhattan) from its OR2x4 driver, and the route gave the net 21.6 fF of
+wire; it stands in ``signoff/pending`` as ``data_slew``. The clock check
+failed on skew alone, as in A0; its figure was not kept, since the build
+folder was lost with its machine before it was written down.
+
+B0's ``--release`` run on this database was started and did not end before
+the session's machine stopped; its result is unknown, and the release
+excerpt in ``runs/f05_b0_release.txt`` is the one from before the touch-up.
+The hand-off views of B0 (``make handoff-b0``) were not written again for
+the touch-up.
+
+Run F05 itself cannot be rebuilt bit for bit from the committed scripts:
+the clock tree stage hung the macros in the order of their object handles,
+which follows memory addresses (found when a rebuild from an empty build
+folder gave another ``cts.odb`` from the same input); commit ``d5f75d3``
+hangs them in name order. The rebuild of every stage from the scripts of
+that commit is run F06.

@@ -28,6 +28,7 @@ F03r  routed repair 236.95 x 147.96  −88.0       −421.1    −39 (FF)  0    
 F04   GDS           236.95 x 147.96  −32.7       −52.6     +3.8 (FF) 0          0     7,475 um2    f04_routed_repair
 F05   GDS           236.95 x 147.96  +31.4       0         +3.6 (FF) 0          0     7,484 um2    f05_touchup
 F05B  GDS           236.95 x 147.96  +29.5       0         +1.0 (3)  0          0     7,535 um2    f05_b0
+F05T  GDS           236.95 x 147.96  +29.9       0         +2.0 (3)  0          0     7,565 um2    f05_b0
 ===== ============= ================ =========== ========= ========= ========== ===== ============ ======
 
 (1) one reset path to ``sl_valid``, a constraint fault since fixed; every other endpoint met setup.
@@ -36,7 +37,8 @@ F01's to F04's timing is the flow's own routed extraction; F03r is run F03's
 routed repair, routed, which was out of the path to fill; F04 is run F03's
 detailed route with the routed repair in the path (its changes and the block
 routed again); F05 is run F04's repair, routed, with the routed touch-up
-and its route among the kept wires; F05B is B0 on run F05's database. The
+and its route among the kept wires; F05B is B0 on run F05's database; F05T
+is F05B with B0's routed touch-up, routed among the kept wires. The
 sign-off command's figures for the same database are in each record.
 
 (2) first global route, before any repair, stopped there; after the tree the
