@@ -11,7 +11,7 @@ gives what you need to place, power, clock and test the block.
 
 Figures written as ``FIGURE(name)`` are to be measured on the final run of
 each revision and are not filled in yet. A figure that names run F02, F03,
-F04 or F05 is A0's from that run; one that names B0 on run F05 is B0's. Every other number is a
+F04 or F05 is A0's from that run; one that names B0 on run F05 or run F05T (B0 with its routed touch-up) is B0's. Every other number is a
 target or a design value.
 
 Views
@@ -324,16 +324,16 @@ Revisions
      - 100 ps
    * - setup at SS, 35 ps uncertainty
      - met, +31.4 ps (run F05)
-     - met, +29.5 ps (B0 on run F05)
+     - met, +29.9 ps (B0 on run F05 with its routed touch-up, run F05T)
    * - hold at FF
      - met, +3.6 ps (run F05)
-     - met, +1.0 ps (B0 on run F05)
+     - met, +2.0 ps (run F05T)
    * - data-net pins over the limit at SS
      - 0 over 150 ps (run F05)
-     - 41 data pins over 100 ps (4 over 150 ps), open (B0 on run F05)
+     - 1 data pin over 100 ps (121.5 ps), open; 0 over 150 ps (run F05T)
    * - instances touched by the ECO, at most 3%
      -
-     - 519 of 54,420, 0.95% (B0 on run F05)
+     - 663 of 54,420, 1.22% (run F05T)
 
 B0 adds and resizes cells only. A0's other cells keep their places, the clock
 tree keeps its cells and connections, and no more than 3% of A0's instances
@@ -344,7 +344,9 @@ clock tree and logic.
 Open items
 ----------
 
-A0 is signed off (run F05); B0 is not yet. Each miss of a revision stands in
+A0 is signed off (run F05), and so is B0 (run F05T, the whole sign-off run;
+its release run has not been recorded since its touch-up). The hand-off views
+of B0 in ``build/handoff/B0`` were last written before the touch-up. Each miss of a revision stands in
 ``signoff/pending`` with its figure and cause, and the last whole run of each
 is recorded under ``runs/``. Three points concern you at the boundary:
 
