@@ -4,19 +4,19 @@ bergelmir_wp,bench_done_to_record_cycles,3
 bergelmir_wp,bench_grid_share_rate,0.4565
 bergelmir_wp,bench_points_per_cycle,4
 bergelmir_wp,bench_share_rate,0
-bergelmir_wp,cell_area_um2,7499.88
+bergelmir_wp,cell_area_um2,7504.89
 bergelmir_wp,core_area_um2,35059.4
 bergelmir_wp,die_area_um2,36782
 bergelmir_wp,excepted_endpoints,12335
 bergelmir_wp,exceptions,17
-bergelmir_wp,hold_slack_ns,0.003607
+bergelmir_wp,hold_slack_ns,0.001923
 bergelmir_wp,max_delays_ns,1
 bergelmir_wp,period_ns,1.111
-bergelmir_wp,power_mw,78.7574
-bergelmir_wp,setup_slack_ns,0.031437
+bergelmir_wp,power_mw,78.768
+bergelmir_wp,setup_slack_ns,0.034813
 bergelmir_wp,synth_cells,37763
 bergelmir_wp,timed_endpoints,39590
-bergelmir_wp,wire_length_um,624471
+bergelmir_wp,wire_length_um,624492
 bergelmir_wp_b0,bench_cycles_per_wave,8
 bergelmir_wp_b0,bench_done_to_record_cycles,3
 bergelmir_wp_b0,bench_grid_share_rate,0.4565
