@@ -43,12 +43,48 @@ proc b0_check_tree {tag tree_nets tree_cells} {
     }
 }
 
+# Split load pins into groups of at most max_loads, in order along the longer side of their box
+# Gives {x y pins} for each group, with the group's centre in database units.
+proc b0_load_groups {loads max_loads} {
+    set placed {}
+    foreach pin $loads {
+        lassign [pin_place $pin] x y
+        lappend placed [list $x $y $pin]
+    }
+    set xs [lsort -integer [lmap entry $placed {lindex $entry 0}]]
+    set ys [lsort -integer [lmap entry $placed {lindex $entry 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set placed [lsort -integer -index $axis $placed]
+    set count [expr {([llength $placed] + $max_loads - 1) / $max_loads}]
+    set size [expr {([llength $placed] + $count - 1) / $count}]
+    set groups {}
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+        set members [lrange $placed $first [expr {$first + $size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach member $members {
+            lassign $member x y pin
+            incr sum_x $x
+            incr sum_y $y
+            lappend pins $pin
+        }
+        set n [llength $members]
+        lappend groups [list [expr {$sum_x / $n}] [expr {$sum_y / $n}] $pins]
+    }
+    return $groups
+}
+
 # Buffer slow data nets at their driver
 # A net still over the bound (ps, at the slow corner) after larger drivers and cluster buffers is
 # most often driven by a register, which keeps its size under the frozen tree, with its loads
 # close by: a BUFx4f beside the driver takes all its loads, and the register then drives a short
-# stub. Clock nets (the keys of tree_nets) are left alone. Gives the number of buffers.
-proc b0_buffer_at_drivers {bound tree_nets name} {
+# stub. A net of more than max_loads loads gets a buffer for each group of at most max_loads,
+# taken in order along the longer side of the loads' box and placed at the group's centre: on run
+# F06, two nets of 56 and 82 loads within 13 um came out of their route at up to 138.8 ps behind
+# one BUFx8 each, where the estimate had put them under 95 ps, since their load alone was some
+# 50 fF. Clock nets (the keys of tree_nets) are left alone. Gives the number of nets buffered.
+proc b0_buffer_at_drivers {bound tree_nets name {max_loads 24}} {
     set_max_transition $bound [current_design]
     set slow {}
     dict for {net_name net} [eco_slow_nets] {
@@ -64,10 +100,19 @@ proc b0_buffer_at_drivers {bound tree_nets name} {
     }
     foreach entry $slow {
         lassign $entry net driver loads
-        lassign [pin_place $driver] dx dy
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins $loads \
-            -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
-            -buffer_name $name -net_name ${name}_net
+        if {[llength $loads] <= $max_loads} {
+            lassign [pin_place $driver] dx dy
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins $loads \
+                -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
+                -buffer_name $name -net_name ${name}_net
+            continue
+        }
+        foreach group [b0_load_groups $loads $max_loads] {
+            lassign $group x y pins
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins $pins \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name $name -net_name ${name}_net
+        }
     }
     return [llength $slow]
 }
