@@ -17,33 +17,26 @@ map).
 
 ## Status
 
-**A0 is signed off: SIGNOFF PASS** (run F05, 28 checks passed, the whole
-`signoff run` on A0's final database, configuration and pending rows of
-commit `8584128`), and its `--release` run passed too (29 checks). A0's run
-F05 is run F04's routed repair, routed, plus the routed touch-up, a second
-local repair round whose 85 new cells were routed among the kept wires,
-built by the flow scripts of commit `2614957`. One project target is missed
-in A0 and listed in `signoff/pending`: the `l2_clk` skew, 116.8 ps at SS
-against 80 ps (project clock check), set by the macro clock pins, which
-review finding R10 keeps ahead of their drivers, against the register tree's
-late tail.
+**A0 is signed off: SIGNOFF PASS** (run F06: `make signoff
+SIGNOFF_RECORD=1` from an empty build folder, flow scripts of commit
+`7525537`, sign-off script and configuration of commit `192ea92`; 28 checks
+passed), and its `--release` run passed too (29 checks). One project target
+is missed in A0 and listed in `signoff/pending`: the `l2_clk` skew, 121.6 ps
+at SS against 80 ps (project clock check).
 
-**B0 is signed off: SIGNOFF PASS** (B0 on run F05 with its routed
-touch-up, run F05T: 29 checks passed in the whole `signoff run` on B0's
-final database, configuration and pending rows of commit `f437595`, B0
-built by the scripts of commit `5851979`). B0's ECO on run F05's database,
-its whole-block route, a routed touch-up of the data nets over 95 ps at SS
-(routed among the kept wires) and a hold touch-up by one RVT swap touch 663
-of 54,420 instances (1.22%). Open in B0 and listed in `signoff/pending`: 1
-data pin over B0's 100 ps at SS (121.5 ps, project check) and the skew that
-it keeps from A0. B0's `--release` run on the touched-up database did not
-end before its machine stopped; the one recorded, from before the touch-up,
-ended SIGNOFF FAIL. So release 1.0 is not declared.
-Run F05 cannot be rebuilt bit for bit from the committed scripts: the clock
-tree stage hung the macros in the order of their object handles (fixed in
-commit `d5f75d3`); run F06 is the rebuild of every stage from an empty build
-folder with `make signoff`.
-The hand-off views of both revisions are written (`make handoff`), B0's from before its touch-up. The RTL
+**B0 is signed off on run F06 by the command: SIGNOFF PASS** (29 checks, in
+the same `make signoff`), with setup +9.9 ps at SS and hold +1.8 ps at FF
+with 10 ps of uncertainty, 663 of 54,482 instances touched (1.22%). Open in
+B0 and listed in `signoff/pending`: 110 data pins over B0's 100 ps at SS
+(worst 138.8 ps, project check; 108 of them on two high-fanout nets that the
+touch-up buffered with one cell each) and the skew that it keeps from A0.
+The touch-up now splits such nets (commit `44fcfb7`); the B0 that it builds
+was routed but its sign-off had not ended when this was written. B0's
+`--release` run on run F06 was not run. So release 1.0 is not declared.
+Run F05 (the earlier A0 and B0, both signed off, records kept) cannot be
+rebuilt bit for bit: its clock tree stage hung the macros in the order of
+their object handles (fixed in commit `d5f75d3`).
+The hand-off views of both revisions were written from run F06 (`make handoff`), B0's from the B0 before the split of high-fanout nets. The RTL
 is frozen at commit `d455a7a` (`rtl/`, `macros/` and `design.json` have not
 changed since).
 
@@ -55,31 +48,31 @@ gives each slow data net a buffer for each cluster of its loads, and moves
 the clock pins' buffer to the pins. The run records (`runs/f05_touchup.rst`,
 `runs/f05_b0.rst`) have the causes, the tries and the figures.
 
-| target | limit | A0 measured (F05) | A0 run | B0 measured | B0 run |
+| target | limit | A0 measured | A0 run | B0 measured | B0 run |
 |---|---|---|---|---|---|
-| intake rate | 4 points a cycle | 4.000 | bench `test=workload`, F05 | same RTL | F05 B0 |
-| wave issue | 8 cycles a wave | 8.000 | bench `test=workload`, F05 | same RTL | F05 B0 |
-| wave-done to record | 5 cycles | 3 | bench `test=workload`, F05 | same RTL | F05 B0 |
-| coverage | 90% of lines and branches | 100%, 100% | F05 | same RTL | F05 B0 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | F05 | same RTL | F05 B0 |
-| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | +31.4 ps (TT +176.8, FF +220.5; shift mode met) | F05 | +29.9 ps (shift mode met) | F05T |
-| hold at FF | met; 5 ps uncertainty (A0), 10 ps (B0) | +3.6 ps at FF, met in every mode and corner | F05 | +2.0 ps at FF with 10 ps of uncertainty, met in every mode and corner | F05T |
-| data-net transition | 150 ps (A0), 100 ps (B0) | 0 pins over 150 ps at every corner (45 at SS in F04) | F05 | 1 data pin over 100 ps at SS, 121.5 ps, **open**; 0 pins over 150 ps at every corner | F05T, `make b0-check-check-data-slew` |
-| clock-pin transition at TT | 60 ps (command's limit) | 0 of 8,580 pins, worst 54.5 ps | F05 | 0 pins over 60 ps, worst 53.5 ps | F05 B0 |
-| clock insertion at SS | 350 ps | 329.3 ps | F05, `make check-clock` | 328.7 ps | F05 B0, `make b0-checks` |
-| clock skew at SS | 80 ps | 116.8 ps, **open** | F05, `make check-clock` | 115.8 ps, **open** (A0's tree) | F05 B0, `make b0-checks` |
-| static IR drop | 3% per rail (aim 2.5%) | 1.67% VSS, 1.20% VDD, met | F05 | 1.67% VSS, 1.20% VDD, met | F05 B0 |
-| routing | clean, signal layers M2 to M7 | 0 router violations, no opens or shorts, 624,471 um of wire | F05 | 0 router violations, 624,389 um of wire | F05T |
-| DRC, LVS | clean | clean on the 80 of 400 windows that the deck ran on; 88,423 markers in 18 rules that the command does not judge (LVS by tracing metal to pins) | F05 | clean on 80 of 400 windows; 88,144 markers in the 18 stock rules | F05 B0 |
-| power | at 900 MHz on the workload | 78.8 mW | F05 | 79.0 mW | F05T |
-| die area | at most 36,800 um2 (54% outline) | 36,782 um2, 241.32 x 152.42 um | F05 | same outline (frozen check passed) | F05 B0 |
-| utilization | 54% | 54.4% (sign-off figure) | F05 | 54.5% | F05T |
-| outline | 1.6:1, long edges north and south | 236.95 x 147.96 um core, aspect 1.601 | F05 | same outline | F05 B0 |
-| hold buffers | under 8% of cell area | 3.32% | F05, `make check-hold` | 3.40% | F05T |
-| SLVT share | at most 28% of instances (aim 25%) | 2.3% | F05, `make check-vt` | 2.2% | F05 B0, `make b0-checks` |
-| instances touched by B0 | at most 3% | | | 663 of 54,420 (1.22%) | F05T |
-| instances | about 48,000 planned | 37,774 synthesized cells at W = 48 (37,763 in the sign-off synthesis), 49,049 routed standard cells | R01, F05 | 49,851 standard-cell instances with taps | F05 B0 |
-| synthesized cells | at most 96,000 (twice the planned size) | passes (`size` check) | F05 | same netlist | F05 B0 |
+| intake rate | 4 points a cycle | 4.000 | bench `test=workload`, F06 | same RTL | F06 B0 |
+| wave issue | 8 cycles a wave | 8.000 | bench `test=workload`, F06 | same RTL | F06 B0 |
+| wave-done to record | 5 cycles | 3 | bench `test=workload`, F06 | same RTL | F06 B0 |
+| coverage | 90% of lines and branches | 100%, 100% | F06 | same RTL | F06 B0 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | F06 | same RTL | F06 B0 |
+| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | +34.8 ps (TT +176.4, FF +220.5; shift mode met) | F06 | +9.9 ps (TT +176.6, FF +220.8; shift mode met) | F06 B0 |
+| hold at FF | met; 5 ps uncertainty (A0), 10 ps (B0) | +1.9 ps, met in every mode and corner | F06 | +1.8 ps with 10 ps of uncertainty, met in every mode and corner | F06 B0 |
+| data-net transition | 150 ps (A0), 100 ps (B0) | 0 pins over 150 ps at every corner | F06 | 110 data pins over 100 ps at SS, worst 138.8 ps, **open**; 0 pins over 150 ps at every corner | F06 B0, `make b0-check-check-data-slew` |
+| clock-pin transition at TT | 60 ps (command's limit) | 0 of 8,580 pins, worst 55.4 ps | F06 | 0 pins over 60 ps, worst 55.6 ps | F06 B0 |
+| clock insertion at SS | 350 ps | 334.7 ps | F06, `make check-clock` | 334.5 ps | F06 B0 |
+| clock skew at SS | 80 ps | 121.6 ps, **open** | F06, `make check-clock` | 121.0 ps, **open** (A0's tree) | F06 B0 |
+| static IR drop | 3% per rail (aim 2.5%) | 1.67% VSS, 1.18% VDD, met | F06 | 1.67% VSS, 1.18% VDD, met | F06 B0 |
+| routing | clean, signal layers M2 to M7 | 0 router violations, no opens or shorts, 624,492 um of wire | F06 | 0 router violations, 624,291 um of wire | F06 B0 |
+| DRC, LVS | clean | clean on the 80 of 400 windows that the deck ran on; 87,935 markers in 18 rules that the command does not judge (LVS by tracing metal to pins) | F06 | clean (the command's `drc` and `lvs` checks) | F06 B0 |
+| power | at 900 MHz on the workload | 78.77 mW | F06 | 79.00 mW | F06 B0 |
+| die area | at most 36,800 um2 (54% outline) | 36,782 um2, 241.32 x 152.42 um | F06 | same outline (frozen check passed) | F06 B0 |
+| utilization | 54% | 54.4% | F06 | 54.5% | F06 B0 |
+| outline | 1.6:1, long edges north and south | 236.95 x 147.96 um core, aspect 1.601 | F06 | same outline | F06 B0 |
+| hold buffers | under 8% of cell area | 3.35% | F06, `make check-hold` | 3.48% | F06 B0 |
+| SLVT share | at most 28% of instances (aim 25%) | 2.4% | F06, `make check-vt` | 2.4% | F06 B0 |
+| instances touched by B0 | at most 3% | | | 663 of 54,482 (1.22%) | F06 B0 |
+| instances | about 48,000 planned | 37,763 synthesized cells, 49,111 routed standard cells without fill, taps and ties | F06 | 663 touched, 556 of them added | F06 B0 |
+| synthesized cells | at most 96,000 (twice the planned size) | passes (`size` check) | F06 | same netlist | F06 B0 |
 
 The specification plans about 48,000 instances. The cell ceiling of the limits
 is twice that, because synthesis settings alone move the count by half.
@@ -96,7 +89,10 @@ B0's ECO on it, and run F04's sign-off, excerpt in `runs/f04_signoff.txt`),
 A0's sign-off, excerpts in `runs/f05_signoff.txt`, `runs/f05_release_a0.txt`
 and `runs/f05_handoff_a0.txt`) and `runs/f05_b0.rst` (B0's ECO, route, hold
 touch-up and sign-off, excerpts in `runs/f05_b0_signoff.txt` and
-`runs/f05_b0_release.txt`). A0's figures come from run F05 (database of the
+`runs/f05_b0_release.txt`), and `runs/f06_rebuild.rst` (run F06, every stage
+rebuilt from an empty build folder, A0 and B0 signed off, excerpts in
+`runs/f06_signoff.txt`, `runs/f06_release_a0.txt` and
+`runs/f06_handoff_a0.txt`). A0's figures come from run F05 (database of the
 flow scripts of commit `2614957`), B0's from B0 on run F05 (scripts of
 commit `b54d832`, rows marked F05 B0) and from its routed touch-up (run
 F05T, scripts of commit `5851979`, rows marked F05T).
