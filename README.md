@@ -130,11 +130,11 @@ flow-touchup`) and its route among the kept wires (37 minutes on 12 threads,
 `make flow-touchup-route`); fill, stream-out and the routed reports take
 about 10 minutes. A0's sign-off run took 41 minutes on 5 cores. B0's stage
 (`make b0-gds`) takes about 15 minutes for its extraction and ECO and an hour
-for its route of the whole block. `make signoff` was not run as one command
-in this state: run F05's stages were run through `make flow-final` on the
-build folder of runs F03 and F04, each stage rebuilt only where its inputs'
-content changed, and the sign-off command and the own checks were run by
-hand as `scripts/signoff_all.sh` runs them. `make handoff` (`flow/handoff.mk`,
+for its route of the whole block. In run F06 `make signoff` ran as one command from an empty build folder on
+a machine of 15 cores and 47 GB: A0 to its final database in 1 hour 46
+minutes (detailed routes of 28, 30 and 17 minutes), A0's sign-off in 26
+minutes on 4 jobs beside B0's build (about an hour), and B0's sign-off in 14
+minutes, about 3 hours in all (runs/f06_rebuild.rst). `make handoff` (`flow/handoff.mk`,
 or `make handoff-a0` and `make handoff-b0` alone) writes the hand-off views
 of A0 and B0.
 
