@@ -174,3 +174,29 @@ ran only with both repair margins at 0, where it changed nothing for timing.
 In its place, the touch-up now gives a slow net of more than 24 loads a
 buffer for each group of at most 24 loads, at the group's centre (commit
 ``44fcfb7``); on the same input it adds 115 cells in place of 110.
+
+B0 with the split (run F06S)
+----------------------------
+
+``make b0-gds`` on run F06's build folder with the scripts of commit
+``44fcfb7``: the ECO stage ran again and wrote a byte-identical
+``eco_placed.odb``, so its route was kept (keys on content); the touch-up
+added 115 cells (110 before) and resized 63, 322 nets changed, routed clean
+among the kept wires at the first try; the hold swaps found nothing to do
+(setup +10.1 ps at SS, hold +1.5 ps at FF on B0's extraction).
+
+B0's whole sign-off run on it (``make b0-signoff``, configuration and
+pending rows of commit ``192ea92``, 13 minutes on 8 jobs; excerpt in
+``runs/f06_b0_signoff.txt``; its figures were compared with, not written
+to, ``runs/signoff.csv``)::
+
+    SIGNOFF PASS bergelmir_wp_b0: 30 passed
+
+with setup +10.1 ps at SS (TT +176.5 ps, FF +221.0 ps), hold +1.5 ps at FF
+with 10 ps of uncertainty, 79.00 mW, IR drop 1.67% on VSS and 1.18% on VDD,
+worst clock pin at TT 55.3 ps, 7,569.0 um2 of cells, 624,323 um of wire.
+The data-net check (``make b0-check-data-slew``) now fails on 2 pins over
+100 ps at SS, both 105.7 ps, at the inputs of ``b0_touchup_cluster23680``
+and ``b0_touchup_cluster23681`` (110 pins, worst 138.8 ps, before the
+split). B0's other own checks, its release run and its hand-off views were
+not run again on this database.

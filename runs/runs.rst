@@ -31,6 +31,7 @@ F05B  GDS           236.95 x 147.96  +29.5       0         +1.0 (3)  0          
 F05T  GDS           236.95 x 147.96  +29.9       0         +2.0 (3)  0          0     7,565 um2    f05_b0
 F06   GDS           236.95 x 147.96  +34.8       0         +1.9 (FF) 0          0     7,505 um2    f06_rebuild
 F06B  GDS           236.95 x 147.96  +9.9        0         +1.8 (3)  0          0     7,569 um2    f06_rebuild
+F06S  GDS           236.95 x 147.96  +10.1       0         +1.5 (3)  0          0     7,569 um2    f06_rebuild
 ===== ============= ================ =========== ========= ========= ========== ===== ============ ======
 
 (1) one reset path to ``sl_valid``, a constraint fault since fixed; every other endpoint met setup.
@@ -41,8 +42,8 @@ detailed route with the routed repair in the path (its changes and the block
 routed again); F05 is run F04's repair, routed, with the routed touch-up
 and its route among the kept wires; F05B is B0 on run F05's database; F05T
 is F05B with B0's routed touch-up, routed among the kept wires; F06 is
-every stage rebuilt by ``make signoff`` from an empty build folder, and F06B
-B0 on it, with the sign-off command's figures. The
+every stage rebuilt by ``make signoff`` from an empty build folder, F06B
+B0 on it and F06S that B0 with the touch-up's split of high-fanout nets, with the sign-off command's figures. The
 sign-off command's figures for the same database are in each record.
 
 (2) first global route, before any repair, stopped there; after the tree the

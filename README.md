@@ -24,15 +24,15 @@ passed), and its `--release` run passed too (29 checks). One project target
 is missed in A0 and listed in `signoff/pending`: the `l2_clk` skew, 121.6 ps
 at SS against 80 ps (project clock check).
 
-**B0 is signed off on run F06 by the command: SIGNOFF PASS** (29 checks, in
-the same `make signoff`), with setup +9.9 ps at SS and hold +1.8 ps at FF
-with 10 ps of uncertainty, 663 of 54,482 instances touched (1.22%). Open in
-B0 and listed in `signoff/pending`: 110 data pins over B0's 100 ps at SS
-(worst 138.8 ps, project check; 108 of them on two high-fanout nets that the
-touch-up buffered with one cell each) and the skew that it keeps from A0.
-The touch-up now splits such nets (commit `44fcfb7`); the B0 that it builds
-was routed but its sign-off had not ended when this was written. B0's
-`--release` run on run F06 was not run. So release 1.0 is not declared.
+**B0 is signed off: SIGNOFF PASS** (run F06S: B0 on run F06, built by the
+scripts of commit `44fcfb7`, whose touch-up splits high-fanout slow nets;
+30 checks), with setup +10.1 ps at SS and hold +1.5 ps at FF with 10 ps of
+uncertainty. Open in B0 and listed in `signoff/pending`: 2 data pins over
+B0's 100 ps at SS (both 105.7 ps, project check) and the skew that it keeps
+from A0. In `make signoff` itself (run F06B, before the split) B0 passed
+the command too (29 checks) with 110 data pins over 100 ps. B0's
+`--release` run, its other own checks and its hand-off views were not run
+on run F06S. So release 1.0 is not declared.
 Run F05 (the earlier A0 and B0, both signed off, records kept) cannot be
 rebuilt bit for bit: its clock tree stage hung the macros in the order of
 their object handles (fixed in commit `d5f75d3`).
@@ -55,16 +55,16 @@ the clock pins' buffer to the pins. The run records (`runs/f05_touchup.rst`,
 | wave-done to record | 5 cycles | 3 | bench `test=workload`, F06 | same RTL | F06 B0 |
 | coverage | 90% of lines and branches | 100%, 100% | F06 | same RTL | F06 B0 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | F06 | same RTL | F06 B0 |
-| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | +34.8 ps (TT +176.4, FF +220.5; shift mode met) | F06 | +9.9 ps (TT +176.6, FF +220.8; shift mode met) | F06 B0 |
-| hold at FF | met; 5 ps uncertainty (A0), 10 ps (B0) | +1.9 ps, met in every mode and corner | F06 | +1.8 ps with 10 ps of uncertainty, met in every mode and corner | F06 B0 |
-| data-net transition | 150 ps (A0), 100 ps (B0) | 0 pins over 150 ps at every corner | F06 | 110 data pins over 100 ps at SS, worst 138.8 ps, **open**; 0 pins over 150 ps at every corner | F06 B0, `make b0-check-check-data-slew` |
+| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | +34.8 ps (TT +176.4, FF +220.5; shift mode met) | F06 | +10.1 ps (TT +176.5, FF +221.0) | F06S |
+| hold at FF | met; 5 ps uncertainty (A0), 10 ps (B0) | +1.9 ps, met in every mode and corner | F06 | +1.5 ps with 10 ps of uncertainty | F06S |
+| data-net transition | 150 ps (A0), 100 ps (B0) | 0 pins over 150 ps at every corner | F06 | 2 data pins over 100 ps at SS, 105.7 ps, **open** (110 in F06B); 0 pins over 150 ps at every corner | F06S, `make b0-check-data-slew` |
 | clock-pin transition at TT | 60 ps (command's limit) | 0 of 8,580 pins, worst 55.4 ps | F06 | 0 pins over 60 ps, worst 55.6 ps | F06 B0 |
 | clock insertion at SS | 350 ps | 334.7 ps | F06, `make check-clock` | 334.5 ps | F06 B0 |
 | clock skew at SS | 80 ps | 121.6 ps, **open** | F06, `make check-clock` | 121.0 ps, **open** (A0's tree) | F06 B0 |
 | static IR drop | 3% per rail (aim 2.5%) | 1.67% VSS, 1.18% VDD, met | F06 | 1.67% VSS, 1.18% VDD, met | F06 B0 |
-| routing | clean, signal layers M2 to M7 | 0 router violations, no opens or shorts, 624,492 um of wire | F06 | 0 router violations, 624,291 um of wire | F06 B0 |
+| routing | clean, signal layers M2 to M7 | 0 router violations, no opens or shorts, 624,492 um of wire | F06 | 0 router violations, 624,323 um of wire | F06S |
 | DRC, LVS | clean | clean on the 80 of 400 windows that the deck ran on; 87,935 markers in 18 rules that the command does not judge (LVS by tracing metal to pins) | F06 | clean (the command's `drc` and `lvs` checks) | F06 B0 |
-| power | at 900 MHz on the workload | 78.77 mW | F06 | 79.00 mW | F06 B0 |
+| power | at 900 MHz on the workload | 78.77 mW | F06 | 79.00 mW | F06S |
 | die area | at most 36,800 um2 (54% outline) | 36,782 um2, 241.32 x 152.42 um | F06 | same outline (frozen check passed) | F06 B0 |
 | utilization | 54% | 54.4% | F06 | 54.5% | F06 B0 |
 | outline | 1.6:1, long edges north and south | 236.95 x 147.96 um core, aspect 1.601 | F06 | same outline | F06 B0 |
