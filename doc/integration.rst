@@ -344,9 +344,12 @@ clock tree and logic.
 Open items
 ----------
 
-A0 is signed off (run F05), and so is B0 (run F05T, the whole sign-off run;
-its release run has not been recorded since its touch-up). The hand-off views
-of B0 in ``build/handoff/B0`` were last written before the touch-up. Each miss of a revision stands in
+A0 is signed off (runs F05 and F06, the latter rebuilt from an empty build
+folder), and so is B0 (runs F05T and F06S, the whole sign-off run; its
+release run has not been recorded on either). The figures in the tables
+above are from runs F05 and F05T; run F06's are in the README and its run
+record. The hand-off views were last written from run F06, B0's before the
+split of high-fanout nets in its touch-up (run F06B). Each miss of a revision stands in
 ``signoff/pending`` with its figure and cause, and the last whole run of each
 is recorded under ``runs/``. Three points concern you at the boundary:
 
