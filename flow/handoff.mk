@@ -23,7 +23,7 @@ $(1)_HANDOFF = $(HANDOFF_BUILD)/$(1)
 $(1)_SETTINGS = HANDOFF_DB=$(2)/final.odb HANDOFF_SPEF=$(3) HANDOFF_OUT=$(HANDOFF_BUILD)/$(1)
 
 $(HANDOFF_KEYS)/$(1).key: $(2)/final.odb $(3) $(4) $(5) constraints/func.sdc constraints/shift.sdc \
-		flow/handoff.tcl scripts/handoff_reports.tcl $(BACKEND_COMMON) FORCE
+		flow/handoff.tcl scripts/handoff_reports.tcl scripts/handoff_interface.tcl $(BACKEND_COMMON) FORCE
 	@mkdir -p $(HANDOFF_KEYS)
 	$$(call flow_key,$$^,handoff $(1))
 
@@ -52,6 +52,12 @@ $(HANDOFF_BUILD)/$(1)/reports/timing_$(mode)_$(corner).txt: $(HANDOFF_KEYS)/$(1)
 		REPORT_OUT=$(HANDOFF_BUILD)/$(1)/reports,scripts/handoff_reports.tcl)
 ))
 
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF_BUILD)/$(1)/reports/interface_$(corner).txt: $(HANDOFF_KEYS)/$(1).key
+	$$(call handoff_session,$(1)_$(corner)_interface,REPORT_DB=$(2)/final.odb REPORT_SPEF=$(3) REPORT_SDC=$(4) \
+		REPORT_CORNER=$(corner) REPORT_OUT=$(HANDOFF_BUILD)/$(1)/reports,scripts/handoff_interface.tcl)
+)
+
 $(HANDOFF_BUILD)/$(1)/bergelmir_wp.gds: $(2)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -63,7 +69,8 @@ $(HANDOFF_BUILD)/$(1)/bergelmir_wp.v: $(2)/final.v
 $(1)_HANDOFF_FILES = $(addprefix $(HANDOFF_BUILD)/$(1)/,bergelmir_wp.gds bergelmir_wp.lef bergelmir_wp.v \
 	$(foreach corner,$(HANDOFF_CORNERS),bergelmir_wp_$(corner).lib bergelmir_wp_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),bergelmir_wp_$(mode).sdc \
-	$(foreach corner,$(HANDOFF_REPORT_CORNERS),reports/timing_$(mode)_$(corner).txt)))
+	$(foreach corner,$(HANDOFF_REPORT_CORNERS),reports/timing_$(mode)_$(corner).txt)) \
+	$(foreach corner,$(HANDOFF_CORNERS),reports/interface_$(corner).txt))
 endef
 
 $(eval $(call handoff_revision,A0,$(B0_START),$(B0_BUILD)/a0.spef,constraints/func.sdc,constraints/shift.sdc))
