@@ -23,7 +23,8 @@ $(1)_HANDOFF = $(HANDOFF_BUILD)/$(1)
 $(1)_SETTINGS = HANDOFF_DB=$(2)/final.odb HANDOFF_SPEF=$(3) HANDOFF_OUT=$(HANDOFF_BUILD)/$(1)
 
 $(HANDOFF_KEYS)/$(1).key: $(2)/final.odb $(3) $(4) $(5) constraints/func.sdc constraints/shift.sdc \
-		flow/handoff.tcl scripts/handoff_reports.tcl scripts/handoff_interface.tcl $(BACKEND_COMMON) FORCE
+		flow/handoff.tcl flow/handoff_views.tcl scripts/handoff_reports.tcl scripts/handoff_interface.tcl \
+		$(BACKEND_COMMON) FORCE
 	@mkdir -p $(HANDOFF_KEYS)
 	$$(call flow_key,$$^,handoff $(1))
 

@@ -8,19 +8,10 @@ file mkdir $out
 # Read one corner's timing views
 # A timing model is written in a session with one corner, because with several loaded every model
 # takes the slow corner's clock-to-output.
+source flow/handoff_views.tcl
 if {$view in {liberty sdc}} {
     set corner $::env(HANDOFF_CORNER)
-    set process [dict get {slow SS typical TT fast FF} $corner]
-    source $platform/liberty_suppressions.tcl
-    foreach vt {LVT RVT SLVT} {
-        foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib.gz]] 0]
-        }
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    }
-    foreach macro {fakeram_256x128 fakeregfile_128x64 fakeram7_64x256} {
-        read_liberty $platform/lib/NLDM/$macro.lib
-    }
+    read_one_corner $corner
 }
 read_db $::env(HANDOFF_DB)
 

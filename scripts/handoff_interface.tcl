@@ -13,18 +13,9 @@ set out $::env(REPORT_OUT)
 file mkdir $out
 
 # Read one corner's cell and macro views
-set process [dict get {slow SS typical TT fast FF} $corner]
-source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib.gz]] 0]
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
+source flow/handoff_views.tcl
+read_one_corner $corner
 set macro_cells {fakeram_256x128 fakeregfile_128x64 fakeram7_64x256}
-foreach macro $macro_cells {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
 read_db $::env(REPORT_DB)
 read_spef $::env(REPORT_SPEF)
 set ::clock_tree_built 1
