@@ -9,10 +9,12 @@ floorplan without moving anything around it. Behaviour at the ports and register
 given in the interface specification (*Bergelmir-WP interface*). This document
 gives what you need to place, power, clock and test the block.
 
-Figures written as ``FIGURE(name)`` are to be measured on the final run of
-each revision and are not filled in yet. A figure that names run F02, F03,
-F04 or F05 is A0's from that run; one that names B0 on run F05 or run F05T (B0 with its routed touch-up) is B0's. Every other number is a
-target or a design value.
+This is release 1.0 of both revisions. Every figure names the run that
+measured it. Run F07 is ``make signoff`` on a clean clone of commit
+``10131ab``, which built A0 and then B0 from A0's routed database; A0 came
+out the same as run F06 and B0 the same as run F06S in every figure
+compared. A figure that names run F07 without a revision is A0's. Every
+other number is a target or a design value.
 
 Views
 -----
@@ -43,7 +45,11 @@ revision.
    * - ``bergelmir_wp_func.sdc``, ``bergelmir_wp_shift.sdc``
      - each mode's constraints as the timer holds them on this layout
    * - ``reports/``
-     - setup and hold at SS and FF in both modes, Vt mix and hold-buffer area
+     - setup and hold at SS and FF in both modes (``timing_MODE_CORNER.txt``),
+       Vt mix and hold-buffer area (``cells.txt``), the clock latency at the
+       registers and macro clock pins at SS, TT and FF, each corner in a
+       session of its own (``interface_CORNER.txt``), and each port group's
+       edge, layers and stretch (``pins.txt``)
    * - ``changes.tsv`` (B0 only)
      - every instance that the ECO added, resized or moved, with its cells
        before and after and its location
@@ -72,46 +78,63 @@ its ``l2_clk`` tree latency, so the tree is held to an insertion delay of
 but its detailed route lays every wire again, the clock nets included, so
 each revision's latency is measured on its own.
 
-.. list-table::
+.. list-table:: ``l2_clk`` latency at the block's sinks in ps, on the extracted wires with the
+   constraints' derates (each sink midway between its early and late arrival, as the port budgets
+   count it; ``make handoff``, ``reports/interface_CORNER.txt``)
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - ``l2_clk`` at the block's registers
+   * - sinks
      - SS
      - TT
      - FF
-   * - A0, earliest sink
-     - FIGURE(a0_l2_latency_min_ss)
-     - FIGURE(a0_l2_latency_min_tt)
-     - FIGURE(a0_l2_latency_min_ff)
+   * - A0, earliest of 8,296 registers
+     - 210.5
+     - 167.6
+     - 143.8
    * - A0, mean over the registers
-     - FIGURE(a0_l2_latency_mean_ss)
-     - FIGURE(a0_l2_latency_mean_tt)
-     - FIGURE(a0_l2_latency_mean_ff)
-   * - A0, latest sink
-     - FIGURE(a0_l2_latency_max_ss)
-     - FIGURE(a0_l2_latency_max_tt)
-     - FIGURE(a0_l2_latency_max_ff)
-   * - B0, earliest sink
-     - FIGURE(b0_l2_latency_min_ss)
-     - FIGURE(b0_l2_latency_min_tt)
-     - FIGURE(b0_l2_latency_min_ff)
+     - 263.8
+     - 208.0
+     - 177.6
+   * - A0, latest register
+     - 328.1
+     - 265.9
+     - 236.0
+   * - A0, 15 SRAM clock pins
+     - 225.2 to 263.5
+     - 177.7 to 211.3
+     - 151.3 to 184.4
+   * - B0, earliest of 8,296 registers
+     - 210.9
+     - 168.0
+     - 144.2
    * - B0, mean over the registers
-     - FIGURE(b0_l2_latency_mean_ss)
-     - FIGURE(b0_l2_latency_mean_tt)
-     - FIGURE(b0_l2_latency_mean_ff)
-   * - B0, latest sink
-     - FIGURE(b0_l2_latency_max_ss)
-     - FIGURE(b0_l2_latency_max_tt)
-     - FIGURE(b0_l2_latency_max_ff)
+     - 262.9
+     - 207.3
+     - 176.8
+   * - B0, latest register
+     - 327.8
+     - 264.6
+     - 233.7
+   * - B0, 15 SRAM clock pins
+     - 224.2 to 262.8
+     - 176.7 to 210.9
+     - 150.3 to 184.1
+
+A0's figures are from run F07 (whose figures equal run F06's), B0's from
+B0 on run F07. The project's clock check, which takes each sink's latest arrival
+without derates, reads A0's insertion as 334.7 ps and its skew as 121.6 ps
+at SS (run F07).
 
 Take the mean arrival as the block's clock latency when you balance your tree
-to the ``l2_clk`` pin. The port budgets below count from it. The SRAM clock
-pins are hung on the register tree so that each macro's clock arrives 25 to
-30 ps before the registers that drive its inputs. They are the earliest sinks.
+to the ``l2_clk`` pin. The port budgets below count from it; the SDC names
+the register nearest that mean as its ``-reference_pin`` (in A0 at SS
+``u_core.l3_index[55]$_DFF_P_/CLK``). The SRAM clock pins are hung on the
+register tree so that each macro's clock arrives 25 to 30 ps before the
+registers that drive its inputs.
 
-``cfg_clk`` has a tree of its own. Its insertion delay is
-FIGURE(cfg_latency_mean_ss) at SS. Its ports are budgeted on 4 ns, so its
+``cfg_clk`` has a tree of its own. Its mean latency over its 284 registers
+is 120.4 ps at SS (104.9 to 143.2 ps; A0, run F07). Its ports are budgeted on 4 ns, so its
 latency matters far less.
 
 Ports
@@ -171,35 +194,47 @@ Minimum delays are 0 on every port, so hold is closed inside the block.
 Every output is driven by a register, and no input reaches an output without
 passing a register.
 
-Pins are placed on M4 and M6 on the west and east edges and on M5 and M7 on
+Pins may stand on M4 and M6 on the west and east edges and on M5 and M7 on
 the north and south edges, 2 um or more from the corners. Each group sits in
-a stretch of its edge next to the logic that uses it.
+a stretch of its edge next to the logic that uses it. The placed stretches
+below are the pins' centres, in um from the die's lower left corner (die
+241.32 x 152.42 um), as ``make handoff`` reads them (``reports/pins.txt``,
+run F07); B0 has A0's pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 32 56
+   :widths: 10 24 12 30 24
 
    * - edge
      - ports
-     - stretch
+     - layers
+     - planned stretch
+     - placed
    * - west
-     - ``vf_*``, ``wd_*``
-     - above the slot-table macros to the top of the core,
-       FIGURE(west_pins_y_um)
+     - ``vf_*`` (170), ``wd_*`` (5)
+     - M4
+     - above the slot-table macros
+     - y 72.40 to 89.10
    * - north
-     - ``sl_*``
-     - from the east edge of the wave buffer over at most 60 um,
-       FIGURE(north_pins_x_um)
+     - ``sl_*`` (270)
+     - M5, M7
+     - over at most 60 um
+     - x 107.41 to 132.88
    * - east
-     - ``ts_*``
-     - between the two lane-map macros, FIGURE(east_pins_y_um)
+     - ``ts_*`` (193)
+     - M4
+     - between the two lane-map macros
+     - y 70.19 to 88.62
    * - south
-     - ``ahb_*``, ``cfg_clk``
-     - east of the slot tables, the first 70% of the way to the index list,
-       FIGURE(south_cfg_pins_x_um)
+     - ``ahb_*`` (87), ``cfg_clk``
+     - M5, M7
+     - east of the slot tables, the first 70% of the way to the index list
+     - x 37.26 to 61.93 (``cfg_clk`` at 58.38)
    * - south
-     - ``l2_clk``, ``l2_rst_n``, ``scan_*``
-     - the rest of the way to the index list, FIGURE(south_l2_pins_x_um)
+     - ``l2_clk``, ``l2_rst_n``, ``scan_*`` (34)
+     - M5, M7
+     - the rest of the way to the index list
+     - x 62.03 to 71.95 (``l2_clk`` at 62.03, ``l2_rst_n`` at 69.65)
 
 The LEF gives each pin's exact shape.
 
@@ -223,15 +258,15 @@ the drop has to be judged again on your map.
    * - figure
      - A0
      - B0
-   * - total power at SS, workload at 900 MHz
-     - 78.8 mW (run F05)
-     - 79.0 mW (B0 on run F05)
+   * - total power, workload at 900 MHz (the sign-off command's power check)
+     - 78.77 mW (run F07)
+     - 79.00 mW (B0 on run F07)
    * - static drop on ``VDD``, limit 3%
-     - 1.20% (run F05)
-     - 1.20% (B0 on run F05)
+     - 1.18% (run F07)
+     - 1.18% (B0 on run F07)
    * - static drop on ``VSS``, limit 3%
-     - 1.67% (run F05)
-     - 1.67% (B0 on run F05)
+     - 1.67% (run F07)
+     - 1.67% (B0 on run F07)
 
 The drop limit of 3% a rail is the block's share. The chip's own drop comes
 on top of it.
@@ -239,7 +274,7 @@ on top of it.
 Each SRAM macro is counted at its Liberty power plus a fixed power on top:
 1.4 mW for each of the four ``fakeram_256x128``, 0.9 mW for each of the four
 ``fakeregfile_128x64`` and 1.2 mW for each of the three ``fakeram7_64x256``,
-12.8 mW in all. The macros draw about 51 mW of run F02's 78.7 mW.
+12.8 mW in all. The macros draw 51.3 mW of run F07's 78.77 mW.
 
 Resets
 ------
@@ -323,17 +358,18 @@ Revisions
      - 150 ps
      - 100 ps
    * - setup at SS, 35 ps uncertainty
-     - met, +31.4 ps (run F05)
-     - met, +29.9 ps (B0 on run F05 with its routed touch-up, run F05T)
+     - met, +34.8 ps (run F07)
+     - met, +10.1 ps (B0 on run F07)
    * - hold at FF
-     - met, +3.6 ps (run F05)
-     - met, +2.0 ps (run F05T)
+     - met, +1.9 ps (run F07)
+     - met, +1.5 ps with 10 ps of uncertainty (B0 on run F07)
    * - data-net pins over the limit at SS
-     - 0 over 150 ps (run F05)
-     - 1 data pin over 100 ps (121.5 ps), open; 0 over 150 ps (run F05T)
+     - 0 over 150 ps (run F07)
+     - 2 data pins over 100 ps (both 105.7 ps), open; 0 over 150 ps
+       (B0 on run F07)
    * - instances touched by the ECO, at most 3%
      -
-     - 663 of 54,420, 1.22% (run F05T)
+     - 668 of 54,482, 1.23% (B0 on run F07)
 
 B0 adds and resizes cells only. A0's other cells keep their places, the clock
 tree keeps its cells and connections, and no more than 3% of A0's instances
@@ -344,21 +380,23 @@ clock tree and logic.
 Open items
 ----------
 
-A0 is signed off (runs F05 and F06, the latter rebuilt from an empty build
-folder), and so is B0 (runs F05T and F06S, the whole sign-off run; its
-release run has not been recorded on either). The figures in the tables
-above are from runs F05 and F05T; run F06's are in the README and its run
-record. The hand-off views were last written from run F06, B0's before the
-split of high-fanout nets in its touch-up (run F06B). Each miss of a revision stands in
-``signoff/pending`` with its figure and cause, and the last whole run of each
-is recorded under ``runs/``. Three points concern you at the boundary:
+Both revisions are signed off: SIGNOFF PASS in the whole sign-off run and
+in the ``--release`` run of each, on run F07. Each miss of a project
+target stands in ``signoff/pending`` with its figure and cause, and the
+runs are recorded under ``runs/``. Three points concern you at the
+boundary:
 
 * The ``l2_clk`` skew widens the spread around the mean latency that your
-  interfaces see. In A0 it is 116.8 ps at SS (run F05, project clock check) against the
-  80 ps target.
+  interfaces see. It is 121.6 ps at SS in A0 and 120.8 ps in B0 (run F07,
+  project clock check, each sink's latest arrival without derates) against
+  the 80 ps target; the register latencies in the table above span 117.6 ps
+  at SS in A0.
 * B0 keeps A0's clock tree, so any clock-pin transition or skew that misses
   in A0 misses in B0 too, and the ECO cannot mend it.
 * The sign-off command holds B0 to a transition limit of 150 ps on every net,
   because the timer cannot give clock and data nets different limits once
   the clocks are propagated. B0's 100 ps on data nets is the project's own
-  check (``make b0-checks``), which leaves the clock nets out.
+  check (``make b0-check-data-slew``), which leaves the clock nets out. Two
+  data pins read 105.7 ps against it (B0 on run F07), the inputs of two
+  buffers on one net inside the block, 36 um from its ``INVx4`` driver; no
+  port is on it.

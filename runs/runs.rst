@@ -32,6 +32,9 @@ F05T  GDS           236.95 x 147.96  +29.9       0         +2.0 (3)  0          
 F06   GDS           236.95 x 147.96  +34.8       0         +1.9 (FF) 0          0     7,505 um2    f06_rebuild
 F06B  GDS           236.95 x 147.96  +9.9        0         +1.8 (3)  0          0     7,569 um2    f06_rebuild
 F06S  GDS           236.95 x 147.96  +10.1       0         +1.5 (3)  0          0     7,569 um2    f06_rebuild
+F07   GDS           236.95 x 147.96  +34.8       0         +1.9 (FF) 0          0     7,505 um2    f07_release
+F07B  GDS           236.95 x 147.96  +10.1       0         +1.5 (3)  0          0     7,569 um2    f07_release
+F07X  GDS           236.95 x 147.96  +9.6 (4)    0         +1.6 (3)  0          0     not run      f07_release
 ===== ============= ================ =========== ========= ========= ========== ===== ============ ======
 
 (1) one reset path to ``sl_valid``, a constraint fault since fixed; every other endpoint met setup.
@@ -43,10 +46,16 @@ routed again); F05 is run F04's repair, routed, with the routed touch-up
 and its route among the kept wires; F05B is B0 on run F05's database; F05T
 is F05B with B0's routed touch-up, routed among the kept wires; F06 is
 every stage rebuilt by ``make signoff`` from an empty build folder, F06B
-B0 on it and F06S that B0 with the touch-up's split of high-fanout nets, with the sign-off command's figures. The
+B0 on it and F06S that B0 with the touch-up's split of high-fanout nets, with the sign-off command's figures; F07 is the release build,
+``make signoff`` on a clean clone, and F07B B0 on it (the same figures as
+F06 and F06S); F07X is F07B's touch-up run again with its midway repeaters
+from 25 um, not taken. The
 sign-off command's figures for the same database are in each record.
 
 (2) first global route, before any repair, stopped there; after the tree the
 same runs stood at +12, +89 and +79 ps of setup slack.
 
 (3) at FF with B0's 10 ps of hold uncertainty.
+
+(4) the flow's own figure on B0's extraction; the sign-off command was not
+run on it.

@@ -15,87 +15,78 @@ map).
 
 ![Routed design](runs/routed.png)
 
-## Status
+## Status: release 1.0
 
-**A0 is signed off: SIGNOFF PASS** (run F06: `make signoff
-SIGNOFF_RECORD=1` from an empty build folder, flow scripts of commit
-`7525537`, sign-off script and configuration of commit `192ea92`; 28 checks
-passed), and its `--release` run passed too (29 checks). One project target
-is missed in A0 and listed in `signoff/pending`: the `l2_clk` skew, 121.6 ps
-at SS against 80 ps (project clock check).
+**Release 1.0: A0 and B0 are both signed off (SIGNOFF PASS).** Every figure
+below comes from run F07: `make signoff SIGNOFF_RECORD=1` on a clean clone
+of commit `10131ab` with an empty build folder, which built A0 to GDS, then
+B0 from A0's routed database, and ran the sign-off command and the
+project's own checks on both (exit 0). The hand-off views were written in
+the same clone at commit `d15aaf3`, which adds only the interface report.
+No flow, ECO or check script has changed since commit `10131ab`; later
+commits change the hand-off's report scripts and the records. A0 came out
+the same as run F06 and B0 the same as run F06S in every figure compared
+(`runs/f07_release.rst`).
 
-**B0 is signed off: SIGNOFF PASS** (run F06S: B0 on run F06, built by the
-scripts of commit `44fcfb7`, whose touch-up splits high-fanout slow nets;
-30 checks), with setup +10.1 ps at SS and hold +1.5 ps at FF with 10 ps of
-uncertainty. Open in B0 and listed in `signoff/pending`: 2 data pins over
-B0's 100 ps at SS (both 105.7 ps, project check) and the skew that it keeps
-from A0. In `make signoff` itself (run F06B, before the split) B0 passed
-the command too (29 checks) with 110 data pins over 100 ps. B0's
-`--release` run, its other own checks and its hand-off views were not run
-on run F06S. So release 1.0 is not declared.
-Run F05 (the earlier A0 and B0, both signed off, records kept) cannot be
-rebuilt bit for bit: its clock tree stage hung the macros in the order of
-their object handles (fixed in commit `d5f75d3`).
-The hand-off views of both revisions were written from run F06 (`make handoff`), B0's from the B0 before the split of high-fanout nets. The RTL
-is frozen at commit `d455a7a` (`rtl/`, `macros/` and `design.json` have not
-changed since).
+| revision | whole sign-off run | `--release` run |
+|---|---|---|
+| A0 | SIGNOFF PASS, 27 checks (lock not applicable: the clone stood outside the workspace) | SIGNOFF PASS, 29 checks (`runs/f07_release_a0.txt`) |
+| B0 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (`runs/f07_release_b0.txt`) |
 
-Closed in run F05 against run F04: setup at SS (+31.4 ps, from −32.7 ps),
-data-net transitions (0 pins over 150 ps at every corner, from 45 at SS) and
-the register clock pins at TT (worst 54.5 ps against 60, from 78.4 ps). The
-touch-up swaps the slowest paths' cells to SLVT (a swap keeps every wire),
-gives each slow data net a buffer for each cluster of its loads, and moves
-the clock pins' buffer to the pins. The run records (`runs/f05_touchup.rst`,
-`runs/f05_b0.rst`) have the causes, the tries and the figures.
+Two project targets are missed and listed in `signoff/pending`, with their
+causes; the sign-off command does not judge either:
 
-| target | limit | A0 measured | A0 run | B0 measured | B0 run |
-|---|---|---|---|---|---|
-| intake rate | 4 points a cycle | 4.000 | bench `test=workload`, F06 | same RTL | F06 B0 |
-| wave issue | 8 cycles a wave | 8.000 | bench `test=workload`, F06 | same RTL | F06 B0 |
-| wave-done to record | 5 cycles | 3 | bench `test=workload`, F06 | same RTL | F06 B0 |
-| coverage | 90% of lines and branches | 100%, 100% | F06 | same RTL | F06 B0 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | F06 | same RTL | F06 B0 |
-| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | +34.8 ps (TT +176.4, FF +220.5; shift mode met) | F06 | +10.1 ps (TT +176.5, FF +221.0) | F06S |
-| hold at FF | met; 5 ps uncertainty (A0), 10 ps (B0) | +1.9 ps, met in every mode and corner | F06 | +1.5 ps with 10 ps of uncertainty | F06S |
-| data-net transition | 150 ps (A0), 100 ps (B0) | 0 pins over 150 ps at every corner | F06 | 2 data pins over 100 ps at SS, 105.7 ps, **open** (110 in F06B); 0 pins over 150 ps at every corner | F06S, `make b0-check-data-slew` |
-| clock-pin transition at TT | 60 ps (command's limit) | 0 of 8,580 pins, worst 55.4 ps | F06 | 0 pins over 60 ps, worst 55.6 ps | F06 B0 |
-| clock insertion at SS | 350 ps | 334.7 ps | F06, `make check-clock` | 334.5 ps | F06 B0 |
-| clock skew at SS | 80 ps | 121.6 ps, **open** | F06, `make check-clock` | 121.0 ps, **open** (A0's tree) | F06 B0 |
-| static IR drop | 3% per rail (aim 2.5%) | 1.67% VSS, 1.18% VDD, met | F06 | 1.67% VSS, 1.18% VDD, met | F06 B0 |
-| routing | clean, signal layers M2 to M7 | 0 router violations, no opens or shorts, 624,492 um of wire | F06 | 0 router violations, 624,323 um of wire | F06S |
-| DRC, LVS | clean | clean on the 80 of 400 windows that the deck ran on; 87,935 markers in 18 rules that the command does not judge (LVS by tracing metal to pins) | F06 | clean (the command's `drc` and `lvs` checks) | F06 B0 |
-| power | at 900 MHz on the workload | 78.77 mW | F06 | 79.00 mW | F06S |
-| die area | at most 36,800 um2 (54% outline) | 36,782 um2, 241.32 x 152.42 um | F06 | same outline (frozen check passed) | F06 B0 |
-| utilization | 54% | 54.4% | F06 | 54.5% | F06 B0 |
-| outline | 1.6:1, long edges north and south | 236.95 x 147.96 um core, aspect 1.601 | F06 | same outline | F06 B0 |
-| hold buffers | under 8% of cell area | 3.35% | F06, `make check-hold` | 3.48% | F06 B0 |
-| SLVT share | at most 28% of instances (aim 25%) | 2.4% | F06, `make check-vt` | 2.4% | F06 B0 |
-| instances touched by B0 | at most 3% | | | 663 of 54,482 (1.22%) | F06 B0 |
-| instances | about 48,000 planned | 37,763 synthesized cells, 49,111 routed standard cells without fill, taps and ties | F06 | 663 touched, 556 of them added | F06 B0 |
-| synthesized cells | at most 96,000 (twice the planned size) | passes (`size` check) | F06 | same netlist | F06 B0 |
+- `l2_clk` skew at SS: 121.6 ps in A0 and 120.8 ps in B0, which keeps A0's
+  tree, against 80 ps (project clock check). Three tries are recorded in
+  `runs/f02_clock_tree.rst` and the pending row.
+- B0's data-net transition at SS: 2 pins at 105.7 ps against B0's 100 ps
+  (project data-slew check), the inputs of two buffers that B0's touch-up
+  put 36 um from their driver. One tried fix moved the miss to another pin
+  (102.0 ps) and was not taken (`runs/f07_release.rst`).
 
-The specification plans about 48,000 instances. The cell ceiling of the limits
-is twice that, because synthesis settings alone move the count by half.
+| target | limit | A0 (run F07, commit `10131ab`) | B0 (run F07, commit `10131ab`) |
+|---|---|---|---|
+| intake rate | 4 points a cycle | 4.000 (bench `test=workload`) | same RTL, 4.000 |
+| wave issue | 8 cycles a wave | 8.000 | same RTL, 8.000 |
+| wave-done to record | 5 cycles | 3 | same RTL, 3 |
+| coverage | 90% of lines and branches | 100%, 100% | same RTL, 100%, 100% |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | same RTL, same result |
+| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | +34.8 ps (TT +176.4, FF +220.5) | +10.1 ps (TT +176.5, FF +221.0) |
+| hold at FF | met; 5 ps uncertainty in A0, 10 ps in B0 | +1.9 ps | +1.5 ps |
+| shift mode | met | setup +329.5 ps at SS, hold +1.9 ps at FF | setup +329.0 ps, hold +1.5 ps |
+| data-net transition | 150 ps in A0, 100 ps in B0 | 0 pins over 150 ps at every corner | **2 pins at 105.7 ps, open** (`make b0-check-data-slew`); 0 over 150 ps |
+| clock-pin transition at TT | 60 ps (the command's limit) | worst 55.4 ps | worst 55.3 ps |
+| clock insertion at SS | 350 ps | 334.7 ps (`make check-clock`) | 334.3 ps |
+| clock skew at SS | 80 ps | **121.6 ps, open** (`make check-clock`) | **120.8 ps, open** (A0's tree) |
+| static IR drop | 3% a rail (aim 2.5%) | 1.67% VSS, 1.18% VDD | 1.67% VSS, 1.18% VDD |
+| routing | clean, signal layers M2 to M7 | 0 router violations, 624,492 um of wire | 0 router violations, 624,323 um |
+| DRC, LVS | clean | the command's `drc` and `lvs` checks pass; 87,935 markers of rules that the command does not judge | the same checks pass; 88,179 such markers |
+| power | at 900 MHz on the workload | 78.77 mW | 79.00 mW |
+| die area | at most 36,800 um2 (54% outline) | 36,782 um2, 241.32 x 152.42 um | the same outline (`frozen` check) |
+| utilization | 54% | 54.4% | 54.5% |
+| outline | 1.6:1, long edges north and south | 236.95 x 147.96 um core, 1.601 | the same |
+| hold buffers | under 8% of cell area | 3.35% (`make check-hold`) | 3.48% |
+| SLVT share | at most 28% of instances (aim 25%) | 2.4% (`make check-vt`) | 2.4% |
+| instances touched by B0 | at most 3% | | 668 of 54,482 (1.23%, `make b0-check-touched`) |
+| instances | about 48,000 planned | 37,763 synthesized, 49,111 routed standard cells without fill, taps and ties | 49,672 routed standard cells without fill, taps and ties |
+| synthesized cells | at most 96,000 | 37,763 (`size` check) | the same netlist before the ECO |
 
-The run records hold each class of violation: `runs/f02_ir_drop.rst` (the
-power grid), `runs/f02_setup_loop.rst` (the allocation loop, with
-`runs/loop_breakdown.txt` and `runs/loop_f01.png`), `runs/f02_clock_tree.rst`,
-`runs/f02_routing.rst`, `runs/f02_shift_hold.rst`, `runs/f02_signoff.rst`, and
-`runs/f03_routed_repair.rst` (run F03's stages, the routed repair and its
-route, and run F03's sign-off), and `runs/f04_routed_repair.rst` (why the
-router failed among kept wires, the repair back in the path, its route,
-B0's ECO on it, and run F04's sign-off, excerpt in `runs/f04_signoff.txt`),
-`runs/f05_touchup.rst` (the touch-up, its route among the kept wires and
-A0's sign-off, excerpts in `runs/f05_signoff.txt`, `runs/f05_release_a0.txt`
-and `runs/f05_handoff_a0.txt`) and `runs/f05_b0.rst` (B0's ECO, route, hold
-touch-up and sign-off, excerpts in `runs/f05_b0_signoff.txt` and
-`runs/f05_b0_release.txt`), and `runs/f06_rebuild.rst` (run F06, every stage
-rebuilt from an empty build folder, A0 and B0 signed off, excerpts in
-`runs/f06_signoff.txt`, `runs/f06_release_a0.txt` and
-`runs/f06_handoff_a0.txt`). A0's figures come from run F05 (database of the
-flow scripts of commit `2614957`), B0's from B0 on run F05 (scripts of
-commit `b54d832`, rows marked F05 B0) and from its routed touch-up (run
-F05T, scripts of commit `5851979`, rows marked F05T).
+The specification plans about 48,000 instances. The cell ceiling of the
+limits is twice that, because synthesis settings alone move the count by
+half.
+
+The run records under `runs/` hold each class of violation and how it was
+closed: `runs/runs.rst` lists every run. The power grid
+(`runs/f02_ir_drop.rst`), the allocation loop (`runs/f02_setup_loop.rst`),
+the clock tree (`runs/f02_clock_tree.rst`), routing
+(`runs/f02_routing.rst`), shift hold (`runs/f02_shift_hold.rst`), the routed
+repair (`runs/f03_routed_repair.rst`, `runs/f04_routed_repair.rst`), the
+routed touch-up (`runs/f05_touchup.rst`), B0's ECO (`runs/f05_b0.rst`),
+the rebuild from an empty folder (`runs/f06_rebuild.rst`) and the release
+(`runs/f07_release.rst`). Short excerpts of the sign-off output and the
+hand-off reports of run F07 are in `runs/f07_*.txt`, and
+`runs/signoff.csv` holds the command's recorded figures of both revisions
+from run F07.
 
 ## Using the repository
 
@@ -110,33 +101,34 @@ mutants, and beside it the flow through placement in its own build folder
 bench, size, placement and the locked goals on the placed database. CI places
 without timing-driven placement and without the transition repair after it,
 which take 20 minutes in the flow; `make signoff` runs both. On a clean
-clone of commit `59ca1ce` it took about 12 minutes on 15 cores (exit 0), and
-12 minutes 53 seconds for commit `0400c6d` while B0's route ran beside it.
+clone of commit `9bd65cc` beside the locked limits, with an empty `HOME`,
+`.ci/run` took 5 minutes on 15 cores (every check passed) while B0's
+release run went on beside it.
 
 `make signoff` rebuilds every result from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks on A0, then builds B0 from A0's
 routed database (`make b0-gds`, `eco/b0.mk`) and runs the same on it; a miss
 of an own check passes only when its key is listed in `signoff/pending`, and
-`SIGNOFF_RECORD=1` renews `runs/signoff.csv`. For run F03 the flow took
-about two hours from an empty build folder on 15 cores (synthesis to the
-power grid 4 minutes, placement 13, the tree 5, global route with repair 18,
-the detailed route 66 minutes on 12 threads, capped at five passes after the
-first by `DETAIL_ROUTE_PASSES`). Run F04 added the routed repair: its
-extraction (4 minutes), the repair (14 minutes, `make flow-eco`) and the
-detailed route of the whole block again (58 minutes on 12 threads, `make
-flow-eco-route`, at most `ECO_ROUTE_PASSES` = 10 passes). Run F05 adds the
-routed touch-up: its extraction (4 minutes), the touch-up (8 minutes, `make
-flow-touchup`) and its route among the kept wires (37 minutes on 12 threads,
-`make flow-touchup-route`); fill, stream-out and the routed reports take
-about 10 minutes. A0's sign-off run took 41 minutes on 5 cores. B0's stage
-(`make b0-gds`) takes about 15 minutes for its extraction and ECO and an hour
-for its route of the whole block. In run F06 `make signoff` ran as one command from an empty build folder on
-a machine of 15 cores and 47 GB: A0 to its final database in 1 hour 46
-minutes (detailed routes of 28, 30 and 17 minutes), A0's sign-off in 26
-minutes on 4 jobs beside B0's build (about an hour), and B0's sign-off in 14
-minutes, about 3 hours in all (runs/f06_rebuild.rst). `make handoff` (`flow/handoff.mk`,
-or `make handoff-a0` and `make handoff-b0` alone) writes the hand-off views
-of A0 and B0.
+`SIGNOFF_RECORD=1` renews `runs/signoff.csv`. Clone the repository inside
+the workspace that holds the locked limits: the sign-off command compares
+them only where it finds them, and printed `N/A lock` on run F07's A0 from
+a clone outside it. In run F07, on a machine of 15 cores and 47 GB, it
+took 2 hours 51 minutes (peak memory 28 GB, in a detailed route): A0's
+final database after 1 hour 36 minutes (synthesis to the power grid 1.5
+minutes, placement 8, the tree 4, global route with repair 8, the detailed
+route 25.5 on 12 threads, the routed repair with its route of the whole
+block 31.5, the routed touch-up with its route among the kept wires 18),
+A0's sign-off in 27 minutes on 4 jobs beside B0's build (57 minutes, 45 of
+them in B0's two routes), and B0's sign-off and checks in 17 minutes. The
+stages have their own targets (`make flow-eco`, `make flow-touchup`, `make
+b0-gds`, `make b0-signoff`), and each is rebuilt only when the content of
+its inputs changes.
+
+`make handoff` (`flow/handoff.mk`, or `make handoff-a0` and `make
+handoff-b0` alone) writes the hand-off views of A0 and B0 into
+`build/handoff/A0` and `build/handoff/B0`, with their timing and interface
+reports and B0's cell-change list (`doc/integration.rst`, section Views).
+In run F07 each revision's views took 5 to 6 minutes on 2 or 3 jobs.
 
 The sign-off command is `signoff`, which this project needs on the path; only
 its SIGNOFF PASS verdict signs a revision off.
