@@ -164,6 +164,24 @@ macro ``u_index_list.g_bank[0]`` (72.98 to 89.70 um in x), so legalization
 put the repeater back beside the driver at (93.3, 75.6) um, 26 um from its
 load across the macro. Setup at SS fell from +10.1 to +9.6 ps (flow's
 figure), hold at FF was +1.6 ps. The change was not taken into the
-scripts: it moves the miss to another pin and leaves it open. Closing it
-needs a repeater placed on a legal site along the route around the macro,
-or a buffer sized to its load.
+scripts: it moves the miss to another pin and leaves it open.
+
+A second try (run F07Y, the same way): after the cluster step, the driver
+of each net into a cluster buffer more than 30 um away took the largest
+LVT size of its family that kept its input nets within 85 ps on the
+estimate. It upsized 12 drivers (75 cells resized in place of 63, the same
+115 added), the route was clean, and ``_11604_`` came under 100 ps; but the
+check read 1 data pin over 100 ps again: 103.6 ps at ``place14807/A``, one
+of the 12 drivers, taken from ``BUFx16f`` to ``BUFx24``. Its larger input
+loads its own input net, ``net14808``, some 50 um from a ``BUFx5``, which
+read 82.3 ps routed before and 103.6 ps after, where the estimate had kept
+it under 85 ps. Setup at SS was +9.5 ps and hold at FF +1.5 ps (flow's
+figures). Not taken either.
+
+Both tries mend the pins that they aim at and put another pin over the
+limit, each through a net judged on its estimate. The touch-up ends with
+6,127 data pins over 85 ps and 26 over 95 ps by its own count, so a
+change on or next to any of them can tip one over 100 ps. Closing the miss needs a round that judges its
+changes on routed wires: a second routed touch-up, which stopped with
+GRT-0703 in incremental global routing in run F06's attempt, or a
+repeater placed on a legal site along the route around the macro.

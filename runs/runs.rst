@@ -35,6 +35,7 @@ F06S  GDS           236.95 x 147.96  +10.1       0         +1.5 (3)  0          
 F07   GDS           236.95 x 147.96  +34.8       0         +1.9 (FF) 0          0     7,505 um2    f07_release
 F07B  GDS           236.95 x 147.96  +10.1       0         +1.5 (3)  0          0     7,569 um2    f07_release
 F07X  GDS           236.95 x 147.96  +9.6 (4)    0         +1.6 (3)  0          0     not run      f07_release
+F07Y  GDS           236.95 x 147.96  +9.5 (4)    0         +1.5 (3)  0          0     not run      f07_release
 ===== ============= ================ =========== ========= ========= ========== ===== ============ ======
 
 (1) one reset path to ``sl_valid``, a constraint fault since fixed; every other endpoint met setup.
@@ -49,7 +50,8 @@ every stage rebuilt by ``make signoff`` from an empty build folder, F06B
 B0 on it and F06S that B0 with the touch-up's split of high-fanout nets, with the sign-off command's figures; F07 is the release build,
 ``make signoff`` on a clean clone, and F07B B0 on it (the same figures as
 F06 and F06S); F07X is F07B's touch-up run again with its midway repeaters
-from 25 um, not taken. The
+from 25 um, and F07Y with the drivers of far cluster buffers upsized, neither
+taken. The
 sign-off command's figures for the same database are in each record.
 
 (2) first global route, before any repair, stopped there; after the tree the

@@ -41,8 +41,9 @@ causes; the sign-off command does not judge either:
   `runs/f02_clock_tree.rst` and the pending row.
 - B0's data-net transition at SS: 2 pins at 105.7 ps against B0's 100 ps
   (project data-slew check), the inputs of two buffers that B0's touch-up
-  put 36 um from their driver. One tried fix moved the miss to another pin
-  (102.0 ps) and was not taken (`runs/f07_release.rst`).
+  put 36 um from their driver. Two tried fixes each moved the miss to
+  another pin (102.0 and 103.6 ps) and were not taken
+  (`runs/f07_release.rst`).
 
 | target | limit | A0 (run F07, commit `10131ab`) | B0 (run F07, commit `10131ab`) |
 |---|---|---|---|
