@@ -43,7 +43,9 @@ Runs
    * - ``test=dones``
      - dones back to back, reversed and random, a done on the edge of beat 3,
        bad and repeated dones, patch limit 1 with dones in consecutive cycles,
-       malformed counts with the counters read by snapshot
+       patch limit 1 with every tag in use and the release reading the lane
+       map in consecutive cycles while new waves store to it, malformed counts
+       with the counters read by snapshot
      - R4, S1
    * - ``test=closes``
      - no wave without traffic, a flush with no open wave, idle close at its
@@ -57,8 +59,10 @@ Runs
        in both orders, the scan-mode reset bypass
      - R5, R7, R8
    * - ``test=requests``
-     - configuration, flush and snapshot requests during an L2 reset, and
-       ``cfg_clk`` stopped across the reset's release
+     - configuration, flush and snapshot requests during an L2 reset,
+       ``cfg_clk`` stopped across the reset's release, a snapshot in
+       mid-traffic, and a flush and snapshot in one write into a stream of one
+       patch a cycle, four times
      - R5, R7
    * - ``test=ahb``
      - every register and reset value, wait states, each ERROR case, read
@@ -72,16 +76,55 @@ Runs
 Results
 -------
 
-At commit ``4e481e1`` (``signoff run signoff/bergelmir_wp.toml --only
-lock,design,bench,mutants,coverage``) all twelve runs pass in about 4 s of
+With the current testbench (``signoff run signoff/bergelmir_wp.toml --only
+lock,design,bench,coverage -j 4``) all twelve runs pass, in 0.6 to 0.9 s of
 simulation. The workload run gives 4.000 points a cycle, 8.000 cycles a wave,
 a worst release latency of 3 cycles and a share rate of 0. The grid workload
 of the sharing run shares 45.7% of its points. Coverage is 100% of lines
 (676) and branches (255).
 
-The mutant check catches 28 of 30 mutants over all modules and 20 of 20 in
-control logic with the default draw, 28 and 19 with ``--seed 2``, and 29 and
-18 with ``--seed 3``.
+You run the mutant check once for each draw, adding ``--seed 2`` or
+``--seed 3`` for the other two::
+
+    signoff run signoff/bergelmir_wp.toml --only lock,design,bench,mutants -j 4
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - draw
+     - caught over all modules
+     - caught in control logic
+     - before the two new steps
+   * - default
+     - 28 of 30
+     - 20 of 20
+     - 28 and 20
+   * - ``--seed 2``
+     - 29 of 30
+     - 19 of 20
+     - 28 and 19
+   * - ``--seed 3``
+     - 30 of 30
+     - 18 of 20
+     - 29 and 18
+
+The dones run now catches a lane-map bank's read-hit stuck at 1 (seed 2). That
+mutant holds a bank's parked write for as long as the other bank is read, so
+a word is lost when the release reads the lane map in consecutive cycles while
+new one-patch waves store to it. The requests run now catches the snapshot's
+load term inverted (seed 3), which keeps copying the counters until the
+configuration side takes them. Its step writes FLUSH and SNAPSHOT together, so
+both ride one round, and checks that LANES holds no lane placed after the
+flush cycle. That bound rests on reading the configuration link so that both
+requests of one round act on the edge at which the round reaches the L2 side.
+
+Each new step was seen to fail on a copy of the RTL with its mutant applied by
+hand. The dones run failed with five record errors (the first for patch 1184,
+header ``af425a4454`` against ``82b218f964`` sent) on the lane-map read-hit
+stuck at 1. The requests run failed in all four attempts on the inverted
+snapshot load term, the copy holding 4 lanes more than the bound in each (48
+against 44 in the first), where the unchanged RTL stays 4 below it.
 
 Surviving mutants
 -----------------
@@ -97,9 +140,6 @@ Surviving mutants
    * - the wave buffer's write enable stuck at 1 during reads
      - each beat is written before it is read, read exactly once and written
        again before its tag is reused, so the extra write changes no output
-   * - a lane-map bank's read-hit stuck at 1 (seed 2)
-     - only delays a parked write by one cycle; the bank's next write is two
-       cycles later, so no output changes (by reasoning, not proved)
    * - the reload term of the L2 configuration copy inverted or stuck at 0
        (seeds 2 and 3)
      - the copy then follows the link a round earlier or later; the
@@ -107,10 +147,15 @@ Surviving mutants
        This is a weakness of the specification, not of the bench
    * - bit 26 of the WAVES counter stuck (seed 2)
      - needs 2^26 waves, beyond a short run
-   * - the snapshot's load term inverted (seed 3)
-     - open: the mid-traffic snapshot step does not catch it yet
    * - an index-list bank's write enable stuck at 1 (seed 3)
-     - probably rewrites the word already there (by reasoning, not proved)
+     - the extra write lands only in the word read in that cycle, which the
+       macro returns as it was before the edge. The word read for patch n is
+       next read for patch n + 1024, after that patch has rewritten it, and
+       little more than 512 patches (16 waves of 32) can lie between intake
+       and release. This
+       rests on reasoning and is not proved, because the sign-off proof does
+       not finish on the 256x128 macro and the testbench must not reach inside
+       the design to observe the bank
 
 Netlists
 --------

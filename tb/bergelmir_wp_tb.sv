@@ -280,6 +280,10 @@ module bergelmir_wp_tb;
   logic [31:0] last_counters [6];
   int          ready_low_run = 0;
 
+  // wave tags of the records, in patch order, while a test logs them
+  bit          log_record_tags = 0;
+  int          record_tags [$];
+
   // lookup decisions of the model since the last report
   longint      decided_mark [DECISION_KINDS];
   longint      decided_step [DECISION_KINDS];
@@ -466,6 +470,7 @@ module bergelmir_wp_tb;
     end
     p = taken.pop_front();
     records_total++;
+    if (log_record_tags) record_tags.push_back(tag);
 
     // fields that do not depend on lanes
     if (record[39:0] !== p.header)
@@ -1796,10 +1801,10 @@ module bergelmir_wp_tb;
     check_counters("backpressure");
   endtask
 
-  task automatic held_waves(int waves, int patches_per_wave, bit reverse, bit spread);
+  task automatic held_waves(int waves, int patches_per_wave, bit reverse, bit spread, int extra = 0);
     int tags [$];
     done_mode = DONE_HOLD;
-    for (int i = 0; i < waves * patches_per_wave; i++) send(distinct_patch(32 / patches_per_wave < 4 ? 32 / patches_per_wave : 4));
+    for (int i = 0; i < waves * patches_per_wave + extra; i++) send(distinct_patch(32 / patches_per_wave < 4 ? 32 / patches_per_wave : 4));
     wait_outstanding(waves);
     l2_cycles(10);
     outstanding_tags(tags);
@@ -1808,6 +1813,7 @@ module bergelmir_wp_tb;
       scripted_dones.push_back(tags[i]);
       if (spread) repeat (random_range(0, 3)) scripted_dones.push_back(-1);
     end
+    if (extra > 0) done_mode = DONE_IN_ORDER;
     wait_quiet();
     done_mode = DONE_IN_ORDER;
   endtask
@@ -1876,6 +1882,12 @@ module bergelmir_wp_tb;
     report_latency("patch limit 1 in order");
     held_waves(12, 1, 1, 0);
     report_latency("patch limit 1 reverse order");
+
+    // The patches behind the held waves wait at the west port, so new one-patch waves close and
+    // store lane-map words in the cycles in which the release reads them back to back.
+    step("patch limit 1, every wave tag in use, wave-dones back to back while new waves close");
+    held_waves(15, 1, 0, 0, 40);
+    report_latency("patch limit 1 with closes during the release");
     ahb_write(ADDR_PATCH_LIMIT, 32);
     l2_cycles(80);
     check_counters("dones");
@@ -2322,6 +2334,60 @@ module bergelmir_wp_tb;
     end
     set_config(1, 32, 64);
     l2_cycles(LINK_CYCLES + 10);
+
+    // A flush and a snapshot written together ride one round and act on one edge, so the copy
+    // holds no lane placed after the flush cycle. With one-point patches of the stream that bound
+    // is the number of patches up to the end of the wave cut short, plus the one opening the next.
+    step("flush and snapshot in one write in a steady stream: LANES holds nothing placed after the flush");
+    begin
+      int          sizes [$];
+      logic [31:0] copied;
+      longint      lanes_before;
+      int          split;
+      int          known = 0;
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        lanes_before = (hypotheses.size() > 0) ? hypotheses[0].lanes_placed : 0;
+        record_tags.delete();
+        log_record_tags = 1;
+        for (int i = 0; i < 160; i++) send(distinct_patch(1));
+        l2_cycles(random_range(10, 40));
+        ahb_write(ADDR_COMMAND, 32'h3);
+        polls = 0;
+        do begin
+          read_status(status);
+          polls++;
+        end while (status[0] === 1'b1 && polls < 40);
+        if (status[1:0] !== 2'b10) fail($sformatf("snapshot with a flush ended with STATUS %h", status));
+        ahb_read(ADDR_LANES, copied);
+        drain();
+        log_record_tags = 0;
+
+        // find the wave that the flush cut short; the drain closes the last one
+        sizes.delete();
+        foreach (record_tags[i]) begin
+          if (i == 0 || record_tags[i] != record_tags[i - 1]) sizes.push_back(1);
+          else sizes[sizes.size() - 1]++;
+        end
+        split = -1;
+        for (int w = 0, total = 0; w + 1 < sizes.size() && split < 0; w++) begin
+          total += sizes[w];
+          if (sizes[w] < 32) split = total;
+        end
+        if (split < 0) begin
+          $display("[%0d] attempt %0d: the flush fell on a full wave, so the split is not known", cycle, attempt);
+          continue;
+        end
+        if (model_broken) continue;
+        known++;
+        $display("[%0d] attempt %0d: the flush split the stream after %0d patches, the copy holds %0d of its lanes",
+                 cycle, attempt, split, longint'(copied) - lanes_before);
+        if (longint'(copied) - lanes_before > split + 1)
+          fail($sformatf("snapshot holds %0d lanes of the stream, but only %0d were placed up to the flush",
+                         longint'(copied) - lanes_before, split + 1));
+      end
+      if (known < 2) fail($sformatf("only %0d of 4 flushes split a wave", known));
+    end
+
     check_counters("after the stopped configuration clock");
   endtask
 
