@@ -38,17 +38,20 @@ $(B0_BUILD)/eco_placed.odb: $(B0_KEYS)/eco.key
 	$(call b0_step,eco,B0_START_DB=$(B0_START)/final.odb B0_START_SPEF=$(B0_BUILD)/a0.spef,eco/b0.tcl)
 	@grep "^b0:" $(B0_LOGS)/eco.log
 
-# Detailed route of the whole block
-# Every signal wire is taken off and the block is routed again from its global routes, with every
-# M1 pin guide joined to M2 (flow/kept_route.tcl). Keeping the unchanged wires did not serve B0's
-# 880 changed nets on run F05: the router stopped with DRT-0218 on net _02701_, whose pin guides
-# were not joined, and after 45 minutes with DRT-1231 on a pin without access point.
+# Detailed route of the changes among A0's kept wires
+# Only the changed nets are routed; every other net keeps A0's wire, the clock tree's among them,
+# since B0 changes no cell on a clock net. Every M1 pin guide that no M2 guide overlaps is joined to
+# M2 before the router starts, which clears the DRT-0218 stop of run F05 (net _02701_). Run F05's
+# second try, which kept the wires too, stopped 45 minutes in with DRT-1231 on a register's data
+# pin. With the registers and clock gates held at their sizes, B0 on run F07's database routed clean
+# at the first try. A stop on a pin without access point still takes that cell's nets off and
+# starts again (kept_route in flow/backend.mk).
 $(B0_KEYS)/eco_route.key: $(B0_BUILD)/eco_placed.odb flow/kept_route.tcl flow/eco_common.tcl flow/platform.tcl FORCE
 	$(call flow_key,$^,eco_route $(ECO_ROUTE_PASSES))
 
 $(B0_BUILD)/eco.odb: $(B0_KEYS)/eco_route.key
-	@echo "b0: eco_route, the whole block"
-	@$(call kept_route,$(B0_BUILD),$(B0_LOGS),eco_placed,eco,ROUTE_KEEP_WIRES=0 ROUTE_JOIN_PIN_GUIDES=1)
+	@echo "b0: eco_route, among A0's kept wires"
+	@$(call kept_route,$(B0_BUILD),$(B0_LOGS),eco_placed,eco,ROUTE_JOIN_PIN_GUIDES=1)
 	@grep "^kept_route:" $(B0_LOGS)/eco_route.log
 
 # Extracted wires of B0's route
@@ -84,8 +87,35 @@ $(B0_KEYS)/touchup_spef.key: $(B0_BUILD)/touchup.odb eco/extract.tcl flow/finish
 $(B0_BUILD)/touchup.spef: $(B0_KEYS)/touchup_spef.key
 	$(call b0_step,touchup_spef,EXTRACT_DB=$(B0_BUILD)/touchup.odb EXTRACT_SPEF=$@,eco/extract.tcl)
 
+# Second routed touch-up on the first one's route and extracted wires
+# The first round judges its own cluster buffers' input nets on estimates; routed, a few of them
+# came out over 100 ps (3 pins at up to 105.3 ps on run F07's database). This round mends them on
+# their routed wires, mostly by larger drivers.
+$(B0_KEYS)/touchup2.key: $(B0_BUILD)/touchup.odb $(B0_BUILD)/touchup.spef eco/b0_touchup.tcl eco/b0_common.tcl \
+		flow/eco_common.tcl flow/touchup_common.tcl $(BACKEND_COMMON) constraints/b0_func.sdc FORCE
+	$(call flow_key,$^,touchup2)
+
+$(B0_BUILD)/touchup2_placed.odb: $(B0_KEYS)/touchup2.key
+	$(call b0_step,touchup2,TOUCHUP_INPUT=touchup TOUCHUP_OUTPUT=touchup2,eco/b0_touchup.tcl)
+	@grep "^b0_touchup:" $(B0_LOGS)/touchup2.log | tail -16
+
+$(B0_KEYS)/touchup2_route.key: $(B0_BUILD)/touchup2_placed.odb flow/kept_route.tcl flow/eco_common.tcl \
+		flow/platform.tcl FORCE
+	$(call flow_key,$^,touchup2_route $(ECO_ROUTE_PASSES))
+
+$(B0_BUILD)/touchup2.odb: $(B0_KEYS)/touchup2_route.key
+	@echo "b0: touchup2_route, among the kept wires"
+	@$(call kept_route,$(B0_BUILD),$(B0_LOGS),touchup2_placed,touchup2)
+	@grep "^kept_route:" $(B0_LOGS)/touchup2_route.log
+
+$(B0_KEYS)/touchup2_spef.key: $(B0_BUILD)/touchup2.odb eco/extract.tcl flow/finish.tcl flow/platform.tcl FORCE
+	$(call flow_key,$^,touchup2_spef)
+
+$(B0_BUILD)/touchup2.spef: $(B0_KEYS)/touchup2_spef.key
+	$(call b0_step,touchup2_spef,EXTRACT_DB=$(B0_BUILD)/touchup2.odb EXTRACT_SPEF=$@,eco/extract.tcl)
+
 # Hold touch-up by threshold swaps on the routed database, on its own extraction
-$(B0_KEYS)/hold_vt.key: $(B0_BUILD)/touchup.odb $(B0_BUILD)/touchup.spef eco/b0_hold_vt.tcl flow/eco_common.tcl \
+$(B0_KEYS)/hold_vt.key: $(B0_BUILD)/touchup2.odb $(B0_BUILD)/touchup2.spef eco/b0_hold_vt.tcl flow/eco_common.tcl \
 		$(BACKEND_COMMON) constraints/b0_func.sdc FORCE
 	$(call flow_key,$^,hold_vt)
 

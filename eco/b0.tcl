@@ -21,6 +21,7 @@ file delete $summary
 read_corner_views slow fast
 read_db $::env(B0_START_DB)
 restrict_cells
+b0_hold_sequential
 set_layer_parasitics
 set block [ord::get_db_block]
 remove_fillers
@@ -73,8 +74,10 @@ set_max_transition 150 [current_design]
 # SLVT is free for setup here, as in the flow's routed repair.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+b0_hold_sequential
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 restrict_cells
+b0_hold_sequential
 
 # Give the scan inputs a hold margin of their own
 # Shift mode takes its own register as the scan ports' clock reference, which sign-off put 11 ps
@@ -99,5 +102,5 @@ b0_check_tree b0 $tree_nets $tree_cells
 
 # Route the changed nets globally
 # flow/eco_route.tcl routes the block in detail and flow/fill.tcl fills it and writes B0's views.
-puts "b0: [eco_unroute $moving $before_nets $reports/b0_congestion.rpt] nets changed"
+puts "b0: [eco_unroute $moving $before_nets $reports/b0_congestion.rpt $reports/b0_changed_nets.txt] nets changed"
 write_stage eco_placed

@@ -15,6 +15,14 @@ proc b0_hold_tree {tree_nets tree_cells} {
     }
 }
 
+# Keep the registers, latches and clock gates at their sizes
+# A resized register moves its clock pin, which takes the clock net's wire off with the changes, and
+# the route then lays that net anew (run F07: 10 gated clock nets rerouted for SDFHx1 to SDFHx2).
+# Call after every set_dont_use, since an unset of a Vt flavour frees these cells again.
+proc b0_hold_sequential {} {
+    set_dont_use {DFF* SDF* DHL* DLL* ICG* ASYNC*}
+}
+
 # Check that the clock tree is the one recorded before the repairs, and free it again
 proc b0_check_tree {tag tree_nets tree_cells} {
     set block [ord::get_db_block]

@@ -9,9 +9,9 @@ source flow/platform.tcl
 source flow/backend.tcl
 source flow/eco_common.tcl
 read_corner_views slow fast
-read_db $build/touchup.odb
+read_db $build/touchup2.odb
 set_layer_parasitics
-eco_read_spef $build/touchup.spef
+eco_read_spef $build/touchup2.spef
 set ::clock_tree_built 1
 read_sdc constraints/b0_func.sdc
 set reports $build/reports

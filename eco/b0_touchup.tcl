@@ -19,15 +19,18 @@ source flow/backend.tcl
 source flow/eco_common.tcl
 source flow/touchup_common.tcl
 source eco/b0_common.tcl
+set input [expr {[info exists ::env(TOUCHUP_INPUT)] ? $::env(TOUCHUP_INPUT) : "eco"}]
+set output [expr {[info exists ::env(TOUCHUP_OUTPUT)] ? $::env(TOUCHUP_OUTPUT) : "touchup"}]
 read_corner_views slow fast
-read_db $build/eco.odb
+read_db $build/$input.odb
 restrict_cells
+b0_hold_sequential
 set_layer_parasitics
 set reports $build/reports
 file mkdir $reports
-set summary $reports/touchup_summary.txt
+set summary $reports/${output}_summary.txt
 file delete $summary
-set input_spef $build/eco.spef
+set input_spef $build/$input.spef
 eco_read_spef $input_spef
 set ::clock_tree_built 1
 read_sdc constraints/b0_func.sdc
@@ -92,7 +95,7 @@ report_data_pins upsized $tree_nets $summary
 
 # 2. A buffer for each cluster of loads within 20 um, and a repeater midway to a cluster over 40 um
 # from its driver
-lassign [buffer_load_clusters $slew_bound 20.0 40.0 $tree_nets b0_touchup_cluster] clustered cluster_buffers
+lassign [buffer_load_clusters $slew_bound 20.0 40.0 $tree_nets b0_${output}_cluster] clustered cluster_buffers
 puts "b0_touchup: $clustered slow data nets, $cluster_buffers cluster buffers"
 eco_estimate_changes $input_spef
 set_max_transition $slew_bound [current_design]
@@ -100,7 +103,7 @@ lassign [eco_upsize_drivers $slew_target $tree_nets] upsized left
 puts "b0_touchup: $upsized nets of the new buffers mended by a larger driver, $left left"
 eco_estimate_changes $input_spef
 report_data_pins clusters $tree_nets $summary
-puts "b0_touchup: [b0_buffer_at_drivers $slew_bound $tree_nets b0_touchup_drive] nets buffered at their driver"
+puts "b0_touchup: [b0_buffer_at_drivers $slew_bound $tree_nets b0_${output}_drive] nets buffered at their driver"
 eco_estimate_changes $input_spef
 set_max_transition $slew_bound [current_design]
 lassign [eco_upsize_drivers $slew_target $tree_nets] upsized left
@@ -109,10 +112,15 @@ eco_estimate_changes $input_spef
 report_data_pins buffered $tree_nets $summary
 
 # 3. Hold at FF with B0's 10 ps of uncertainty, and setup at SS on what changed
+# Buffer removal stays off. Removing a buffer merges two nets' global routes, which must end at the
+# pin positions, and routes read back from a detailed route do not: run F06's second round stopped
+# there with GRT-0703.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+b0_hold_sequential
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 restrict_cells
+b0_hold_sequential
 set_input_delay -15 -min -add_delay {*}[at_mean_arrival l2_clk] [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin 2 -allow_setup_violations
 eco_report_state b0_touchup repaired $summary 150
@@ -126,10 +134,10 @@ eco_legalize $kept
 
 # Check that the clock tree is A0's
 b0_check_tree b0_touchup $tree_nets $tree_cells
-set nets [eco_unroute $moving $before_nets $reports/touchup_congestion.rpt]
+set nets [eco_unroute $moving $before_nets $reports/${output}_congestion.rpt $reports/${output}_changed_nets.txt]
 set line "b0_touchup: $added cells added, $resized resized; $nets nets changed"
 puts $line
 set channel [open $summary a]
 puts $channel $line
 close $channel
-write_stage touchup_placed
+write_stage ${output}_placed
