@@ -26,6 +26,45 @@ proc ps {seconds} {
     return [format %.1f [expr {$seconds * 1e12}]]
 }
 
+# Give a line for each macro: its driving registers' mean clock arrival, its clock pins' and the lead
+proc macro_leads {name pins} {
+    global macro_cells
+    set lines {}
+    set insts [lsort -index 0 [lmap inst [get_cells -quiet *] {list [get_full_name $inst] $inst}]]
+    foreach entry $insts {
+        lassign $entry inst_name inst
+        if {[get_property $inst ref_name] ni $macro_cells} {
+            continue
+        }
+        set inputs [lsearch -all -inline -not -regexp \
+            [lmap pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {get_full_name $pin}] {/(clk|rclk|wclk)$}]
+        set drivers {}
+        foreach pin [get_pins -quiet -of_objects [get_fanin -to [get_pins $inputs] -startpoints_only -only_cells] \
+                -filter "is_register_clock"] {
+            if {[dict exists $pins $pin]} {
+                lappend drivers [lindex [dict values [dict get $pins $pin]] 0]
+            }
+        }
+        set clock_values {}
+        foreach pin [get_pins -quiet -of_objects $inst] {
+            if {[get_property $pin name] in {clk rclk wclk}} {
+                set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+                if {[dict exists $found $name]} {
+                    lappend clock_values [lindex [dict values [dict get $found $name]] 0]
+                }
+            }
+        }
+        if {![llength $drivers] || ![llength $clock_values]} {
+            error "no lead for $inst_name: [llength $drivers] driving registers, [llength $clock_values] clock pins"
+        }
+        set driver_mean [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers]}]
+        set clock_mean [expr {[tcl::mathop::+ {*}$clock_values] / [llength $clock_values]}]
+        lappend lines [format "%-52s %9d %9s %8s %6s" $inst_name [llength $drivers] [ps $driver_mean] \
+            [ps $clock_mean] [ps [expr {$driver_mean - $clock_mean}]]]
+    }
+    return $lines
+}
+
 set channel [open $out/interface_$corner.txt w]
 puts $channel "clock latency at $corner, [file tail $::env(REPORT_SDC)], extracted parasitics (ps)"
 puts $channel [format "%-8s %-9s %8s %8s %8s %8s  %s" clock sinks count earliest mean latest "reference pin of the port budgets"]
@@ -67,7 +106,16 @@ foreach clock {l2_clk cfg_clk} {
         puts $channel [format "%-8s %-9s %8d %8s %8s %8s" $clock macros [llength $macro_values] \
             [ps [lindex $macro_values 0]] [ps $macro_mean] [ps [lindex $macro_values end]]]
     }
+
+    # Each macro's clock lead on the registers that drive its inputs (review finding R10)
+    if {$clock eq "l2_clk"} {
+        set leads [macro_leads $name $pins]
+    }
 }
+puts $channel ""
+puts $channel "l2_clk lead of each macro's clock on the registers that drive its inputs, $corner (ps)"
+puts $channel [format "%-52s %9s %9s %8s %6s" macro registers registers macro lead]
+puts $channel [join $leads \n]
 close $channel
 puts "report: $out/interface_$corner.txt"
 if {$corner ne "slow"} {
