@@ -133,7 +133,7 @@ puts "[dict size $sinks] sinks, [dict size $macro_sinks] of them macro clock pin
 set time_scale [expr {[sta::unit_scale time] / 1e-12}]
 file mkdir $::env(CHECK_OUT)
 set table [open $::env(CHECK_OUT)/clock_latency.tsv w]
-puts $table "clock\tsink\tkind\tlatency_ps\tbuffers_above"
+puts $table "clock\tsink\tkind\tlatency_ps\tbuffers_above\tnet\tdriver"
 set arrivals [dict create]
 set unclocked {}
 set unbuffered 0
@@ -145,13 +145,20 @@ dict for {name pin} $sinks {
     }
     set clock [get_name $clocks]
     set latency [expr {[get_property $pin arrival_max_rise] * $time_scale}]
-    set buffers [tree_level [[sta::sta_to_db_pin $pin] getNet]]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set buffers [tree_level $net]
+    set driver "-"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getName]
+        }
+    }
     if {$buffers == 0} {
         incr unbuffered
     }
     set kind [expr {[dict exists $macro_sinks $name] ? "macro" : "register"}]
     dict lappend arrivals $clock [list $latency $name $kind]
-    puts $table [format "%s\t%s\t%s\t%.1f\t%d" $clock $name $kind $latency $buffers]
+    puts $table [format "%s\t%s\t%s\t%.1f\t%d\t%s\t%s" $clock $name $kind $latency $buffers [$net getName] $driver]
 }
 close $table
 puts "latency to every sink written to $::env(CHECK_OUT)/clock_latency.tsv"
