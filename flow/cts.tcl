@@ -288,18 +288,6 @@ proc mean_arrival {iterms} {
     return [expr {$total / max([llength $iterms], 1)}]
 }
 
-# Give the largest slew at the inputs on a net
-proc net_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-        }
-    }
-    return $worst
-}
-
 # Delay a clock pin by a chain of buffers beside it
 proc delay_pin {iterm count} {
     global block delay_count
@@ -318,31 +306,6 @@ proc delay_pin {iterm count} {
     }
 }
 set delay_count 0
-
-# Strengthen the tree's slow nets
-# The routed tree's late tail came from a few nets that the builder left long. A trunk net of
-# 145 um with eight leaf buffers reached 138 ps of slew at their inputs once routed, against 92 to
-# 112 ps here (runs F06 and F07). A net of the builder's whose estimated slew exceeds tree_slew ps
-# gets the next larger buffer, which moves its subtree by a few ps only. The entry buffer's net is
-# left as it is, since its driver must stay at the clock pin.
-set tree_slew 80.0
-set stronger {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-    BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-foreach port {l2_clk cfg_clk} {
-    foreach net [tree_nets $port] {
-        set driver [net_driver $net]
-        if {$driver eq "" || ![regexp {^clkbuf} [[$driver getInst] getName]] || [net_slew $net] <= $tree_slew} {
-            continue
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[dict exists $stronger $master]} {
-            $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
-            puts [format "cts: %s driven by %s, was %s" [$net getName] [dict get $stronger $master] $master]
-        }
-    }
-}
-estimate_parasitics -placement
 
 # Balance the gated branches
 # The builder balances a gated branch by delay buffers in steps of a buffer and overshoots where a
@@ -392,8 +355,7 @@ while {$removed > 0} {
     set removed 0
     foreach inst [$block getInsts] {
         set output [$inst findITerm Y]
-        if {![regexp {^(clkbuf|delaybuf|clock_delay)} [$inst getName]] || $output eq "NULL"
-            || [$output getNet] eq "NULL"} {
+        if {![regexp {^(clkbuf|delaybuf)} [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
             continue
         }
         set net [$output getNet]

@@ -11,9 +11,6 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # The passes are capped at DETAIL_ROUTE_PASSES. A detailed route of the earlier, denser placement
 # took 26, 32 and 17 minutes for its first three passes and still had 4,875 violations after them
 # (run C03), so an uncapped route can outlast a session; what a capped route leaves is reported.
-# Five passes left 2 M3 spacing violations between signal wires and the VSS via stacks of the
-# grid (runs F06 and F07), which the router's later passes clear, so the cap is ten, as for the
-# routes after repair; the router stops earlier once clean.
 detailed_route -output_drc $reports/detail_route_drc.rpt -save_guide_updates -verbose 1 \
     -droute_end_iter $::env(DETAIL_ROUTE_PASSES)
 write_stage route

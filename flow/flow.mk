@@ -11,7 +11,7 @@ CORE_HEIGHT ?= 148.1
 PLACE_DENSITY ?= 0.45
 SCAN_EXCLUDE ?= *_sync.stage*
 SCAN_CHAINS ?= 0
-DETAIL_ROUTE_PASSES ?= 10
+DETAIL_ROUTE_PASSES ?= 5
 # The routed repair and B0 route only their changed nets; their router stops once clean.
 ECO_ROUTE_PASSES ?= 10
 GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
