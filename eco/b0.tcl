@@ -35,6 +35,7 @@ set ::clock_tree_built 1
 read_sdc constraints/b0_func.sdc
 set before [eco_record_cells]
 set before_nets [eco_record_nets]
+set unrouted [b0_unrouted_nets]
 puts "b0: [dict size $before] A0 instances without fill"
 
 # Hold the clock tree
@@ -102,5 +103,6 @@ b0_check_tree b0 $tree_nets $tree_cells
 
 # Route the changed nets globally
 # flow/eco_route.tcl routes the block in detail and flow/fill.tcl fills it and writes B0's views.
-puts "b0: [eco_unroute $moving $before_nets $reports/b0_congestion.rpt $reports/b0_changed_nets.txt] nets changed"
+puts "b0: [eco_unroute $moving $before_nets $reports/b0_congestion.rpt] nets changed"
+puts "b0: [b0_list_rerouted $unrouted $reports/b0_rerouted_nets.txt] clock nets to route"
 write_stage eco_placed

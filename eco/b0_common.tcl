@@ -23,6 +23,41 @@ proc b0_hold_sequential {} {
     set_dont_use {DFF* SDF* DHL* DLL* ICG* ASYNC*}
 }
 
+# List the nets that lost their wire or are new since a record of the routed nets, clock nets first
+# Gives the count of clock nets among them.
+proc b0_list_rerouted {before_unrouted net_list} {
+    set clocks 0
+    set lines {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"
+            || [dict exists $before_unrouted [$net getName]]} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            incr clocks
+            set lines [linsert $lines 0 "CLOCK\t[$net getName]"]
+        } else {
+            lappend lines "[$net getSigType]\t[$net getName]"
+        }
+    }
+    set channel [open $net_list w]
+    puts $channel "# [llength $lines] nets to route, $clocks clock nets"
+    puts $channel [join $lines \n]
+    close $channel
+    return $clocks
+}
+
+# Record the signal nets without a wire
+proc b0_unrouted_nets {} {
+    set names [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+            dict set names [$net getName] 1
+        }
+    }
+    return $names
+}
+
 # Check that the clock tree is the one recorded before the repairs, and free it again
 proc b0_check_tree {tag tree_nets tree_cells} {
     set block [ord::get_db_block]

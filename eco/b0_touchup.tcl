@@ -81,6 +81,7 @@ b0_hold_tree $tree_nets $tree_cells
 
 set before [eco_record_cells]
 set before_nets [eco_record_nets]
+set unrouted [b0_unrouted_nets]
 eco_start_route
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
@@ -134,7 +135,8 @@ eco_legalize $kept
 
 # Check that the clock tree is A0's
 b0_check_tree b0_touchup $tree_nets $tree_cells
-set nets [eco_unroute $moving $before_nets $reports/${output}_congestion.rpt $reports/${output}_changed_nets.txt]
+set nets [eco_unroute $moving $before_nets $reports/${output}_congestion.rpt]
+puts "b0_touchup: [b0_list_rerouted $unrouted $reports/${output}_rerouted_nets.txt] clock nets to route"
 set line "b0_touchup: $added cells added, $resized resized; $nets nets changed"
 puts $line
 set channel [open $summary a]

@@ -317,7 +317,7 @@ proc eco_net_pins {net} {
 # swapped on a cell that keeps its master), or where it reaches a new or resized cell. Only those
 # nets get new global routes; every other net keeps its global route. Gives the count of changed
 # nets.
-proc eco_unroute {moving before_nets congestion_report {net_list ""}} {
+proc eco_unroute {moving before_nets congestion_report} {
     set changed [dict create]
     foreach inst $moving {
         foreach iterm [$inst getITerms] {
@@ -345,27 +345,6 @@ proc eco_unroute {moving before_nets congestion_report {net_list ""}} {
         }
     }
     puts "eco: $destroyed routed wires taken off changed nets"
-
-    # List the changed nets with their signal type, clock nets first
-    if {$net_list ne ""} {
-        set clocks 0
-        set lines {}
-        foreach name [lsort [dict keys $changed]] {
-            set net [[ord::get_db_block] findNet $name]
-            set type [expr {$net eq "NULL" ? "REMOVED" : [$net getSigType]}]
-            if {$type eq "CLOCK"} {
-                incr clocks
-                set lines [linsert $lines 0 "$type\t$name"]
-            } else {
-                lappend lines "$type\t$name"
-            }
-        }
-        set channel [open $net_list w]
-        puts $channel "# [dict size $changed] changed nets, $clocks clock nets"
-        puts $channel [join $lines \n]
-        close $channel
-        puts "eco: [dict size $changed] changed nets, $clocks clock nets"
-    }
     global_connect
     global_route -end_incremental -congestion_report_file $congestion_report
     return [dict size $changed]
