@@ -96,12 +96,12 @@ First review
      - high
      - Macro clocks arrive 25 to 30 ps before the registers that drive
        them, and BUF-class cells fix the rest.
-     - open: in run F01 the macro clocks arrive 12 to 35 ps before the mean
-       arrival at the registers that drive them (placement estimate after the
-       tree), not 25 to 30; hold buffers take 2.75% of cell area
-       (``make check-hold``); the worst hold paths that sign-off lists at FF
-       end on intake and configuration registers, not on macro pins (only
-       the listed paths were read)
+     - open: routed and extracted (run F07's A0, which release 1.1 keeps,
+       hand-off interface report), the macro clocks arrive 3.8 to 32.1 ps
+       at SS and −3.4 to 21.0 ps at FF before the mean arrival at the
+       registers that drive them, not 25 to 30; the slot table's banks 2
+       and 3 lead by 4.4 and 3.8 ps at SS; hold at FF is met (+1.9 ps) with
+       hold buffers at 3.35% of cell area (``make check-hold``)
    * - R11
      - The first outline could not hold 48,000 cells at 54% utilization.
      - high

@@ -36,6 +36,15 @@ F07   GDS           236.95 x 147.96  +34.8       0         +1.9 (FF) 0          
 F07B  GDS           236.95 x 147.96  +10.1       0         +1.5 (3)  0          0     7,569 um2    f07_release
 F07X  GDS           236.95 x 147.96  +9.6 (4)    0         +1.6 (3)  0          0     not run      f07_release
 F07Y  GDS           236.95 x 147.96  +9.5 (4)    0         +1.5 (3)  0          0     not run      f07_release
+F07K  GDS           236.95 x 147.96  +32.7       0         +1.9 (3)  0          0     7,562 um2    f09_release
+C05   clock tree    236.95 x 147.96  +60.9 (5)   0         +3.1 (FF) not run    none  7,315 um2    f08_clock_tail
+C06   clock tree    236.95 x 147.96  +65.5 (5)   0         +5.5 (FF) not run    none  7,289 um2    f08_clock_tail
+C07   global route  236.95 x 147.96  +35.3       0         +8.2 (FF) 0          none  7,461 um2    f08_clock_tail
+C08   global route  236.95 x 147.96  +33.6       0         +5.4 (FF) 0          none  7,470 um2    f08_clock_tail
+C09   global route  236.95 x 147.96  +35.5       0         +7.3 (FF) 0          none  7,371 um2    f08_clock_tail
+C10   global route  236.95 x 147.96  +33.4       0         +10.0 (FF) 0         none  7,358 um2    f08_clock_tail
+C11   global route  236.95 x 147.96  +35.6       0         +6.7 (FF) 0          none  7,454 um2    f08_clock_tail
+F08   GDS           236.95 x 147.96  +28.7 (6)   0         +0.7 (FF) 0          0     7,482 um2    f08_clock_tail
 ===== ============= ================ =========== ========= ========= ========== ===== ============ ======
 
 (1) one reset path to ``sl_valid``, a constraint fault since fixed; every other endpoint met setup.
@@ -51,7 +60,9 @@ B0 on it and F06S that B0 with the touch-up's split of high-fanout nets, with th
 ``make signoff`` on a clean clone, and F07B B0 on it (the same figures as
 F06 and F06S); F07X is F07B's touch-up run again with its midway repeaters
 from 25 um, and F07Y with the drivers of far cluster buffers upsized, neither
-taken. The
+taken; F07K is B0 on run F07's A0 with its changes routed among A0's wires
+and one routed touch-up; C05 to C11 are tree-stage trials on run F07's
+placement, and F08 is C10 routed to GDS from a clean clone, not taken. The
 sign-off command's figures for the same database are in each record.
 
 (2) first global route, before any repair, stopped there; after the tree the
@@ -61,3 +72,8 @@ same runs stood at +12, +89 and +79 ps of setup slack.
 
 (4) the flow's own figure on B0's extraction; the sign-off command was not
 run on it.
+
+(5) at the tree stage, after its repairs; the trial stopped there.
+
+(6) the flow's own routed figures; the sign-off command's run was stopped before it
+printed its figures, after its slack check had passed.
