@@ -15,61 +15,63 @@ map).
 
 ![Routed design](runs/routed.png)
 
-## Status: release 1.0
+## Status: release 1.1 in progress, not signed off
 
-**Release 1.0: A0 and B0 are both signed off (SIGNOFF PASS).** Every figure
-below comes from run F07: `make signoff SIGNOFF_RECORD=1` on a clean clone
-of commit `10131ab` with an empty build folder, which built A0 to GDS, then
-B0 from A0's routed database, and ran the sign-off command and the
-project's own checks on both (exit 0). The hand-off views were written in
-the same clone at commit `d15aaf3`, which adds only the interface report.
-No flow, ECO or check script has changed since commit `10131ab`; later
-commits change the hand-off's report scripts and the records. A0 came out
-the same as run F06 and B0 the same as run F06S in every figure compared
-(`runs/f07_release.rst`).
+**Neither revision is signed off.** The sign-off command passes A0 and B0,
+but the specification signs a revision off only when every project check
+passes too, and two project targets are missed (both stand in
+`signoff/pending` with their causes):
+
+- `l2_clk` skew at SS: 121.6 ps in A0 against 80 ps (project clock check,
+  run F07), and 122.0 ps in B0, which keeps A0's tree (run F07K). Four
+  attempts are recorded; the fourth (`runs/f08_clock_tail.rst`) finds that
+  16 of the 8,311 sinks lie outside the fullest 80 ps window and that
+  neither the tree stage nor the global route sees the leaf net that sets
+  the late end.
+- B0's data-net transition at SS: 3 pins at up to 105.3 ps against B0's
+  100 ps after B0's first routed touch-up (project data-slew check, run
+  F07K). The second routed touch-up, which the scripts now run, leaves 0
+  pins over 100 ps by its own estimate; its route is being built in run
+  F09.
+
+Release 1.1 keeps A0 as run F07 built it (every A0 stage script is that of
+commit `10131ab`) and makes B0 as an ECO among A0's wires, with its changes
+routed alone, registers and clock gates held at their sizes, and a second
+routed touch-up (`runs/f09_release.rst`). Run F09, `make signoff
+SIGNOFF_RECORD=1` on a clean clone of commit `357ff0f`, is building both
+revisions; until it ends, A0's figures below are run F07's and B0's are run
+F07K's (B0's scripts up to the first touch-up, on run F07's A0).
 
 | revision | whole sign-off run | `--release` run |
 |---|---|---|
-| A0 | SIGNOFF PASS, 27 checks (lock not applicable: the clone stood outside the workspace) | SIGNOFF PASS, 29 checks (`runs/f07_release_a0.txt`) |
-| B0 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (`runs/f07_release_b0.txt`) |
+| A0 | run F07: SIGNOFF PASS, 27 checks | run F07: SIGNOFF PASS, 29 checks (`runs/f07_release_a0.txt`) |
+| B0 | run F07K: every check passes but `record`, whose figures are run F07B's (28 checks) | not run |
 
-Two project targets are missed and listed in `signoff/pending`, with their
-causes; the sign-off command does not judge either:
-
-- `l2_clk` skew at SS: 121.6 ps in A0 and 120.8 ps in B0, which keeps A0's
-  tree, against 80 ps (project clock check). Three tries are recorded in
-  `runs/f02_clock_tree.rst` and the pending row.
-- B0's data-net transition at SS: 2 pins at 105.7 ps against B0's 100 ps
-  (project data-slew check), the inputs of two buffers that B0's touch-up
-  put 36 um from their driver. Two tried fixes each moved the miss to
-  another pin (102.0 and 103.6 ps) and were not taken
-  (`runs/f07_release.rst`).
-
-| target | limit | A0 (run F07, commit `10131ab`) | B0 (run F07, commit `10131ab`) |
+| target | limit | A0 (run F07, commit `10131ab`) | B0 (run F07K, first touch-up only) |
 |---|---|---|---|
 | intake rate | 4 points a cycle | 4.000 (bench `test=workload`) | same RTL, 4.000 |
 | wave issue | 8 cycles a wave | 8.000 | same RTL, 8.000 |
 | wave-done to record | 5 cycles | 3 | same RTL, 3 |
 | coverage | 90% of lines and branches | 100%, 100% | same RTL, 100%, 100% |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | same RTL, same result |
-| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | +34.8 ps (TT +176.4, FF +220.5) | +10.1 ps (TT +176.5, FF +221.0) |
-| hold at FF | met; 5 ps uncertainty in A0, 10 ps in B0 | +1.9 ps | +1.5 ps |
-| shift mode | met | setup +329.5 ps at SS, hold +1.9 ps at FF | setup +329.0 ps, hold +1.5 ps |
-| data-net transition | 150 ps in A0, 100 ps in B0 | 0 pins over 150 ps at every corner | **2 pins at 105.7 ps, open** (`make b0-check-data-slew`); 0 over 150 ps |
-| clock-pin transition at TT | 60 ps (the command's limit) | worst 55.4 ps | worst 55.3 ps |
-| clock insertion at SS | 350 ps | 334.7 ps (`make check-clock`) | 334.3 ps |
-| clock skew at SS | 80 ps | **121.6 ps, open** (`make check-clock`) | **120.8 ps, open** (A0's tree) |
-| static IR drop | 3% a rail (aim 2.5%) | 1.67% VSS, 1.18% VDD | 1.67% VSS, 1.18% VDD |
-| routing | clean, signal layers M2 to M7 | 0 router violations, 624,492 um of wire | 0 router violations, 624,323 um |
-| DRC, LVS | clean | the command's `drc` and `lvs` checks pass; 87,935 markers of rules that the command does not judge | the same checks pass; 88,179 such markers |
-| power | at 900 MHz on the workload | 78.77 mW | 79.00 mW |
+| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | +34.8 ps (TT +176.4, FF +220.5) | +32.7 ps (TT +177.0, FF +220.4) |
+| hold at FF | met; 5 ps uncertainty in A0, 10 ps in B0 | +1.9 ps | +1.9 ps |
+| shift mode | met | setup +329.5 ps at SS, hold +1.9 ps at FF | setup +329.5 ps, hold +1.9 ps |
+| data-net transition | 150 ps in A0, 100 ps in B0 | 0 pins over 150 ps at every corner | **3 pins at up to 105.3 ps, open** (`make b0-check-data-slew`); 0 over 150 ps |
+| clock-pin transition at TT | 60 ps (the command's limit) | worst 55.4 ps | worst 55.2 ps |
+| clock insertion at SS | 350 ps | 334.7 ps (`make check-clock`) | 335.1 ps |
+| clock skew at SS | 80 ps | **121.6 ps, open** (`make check-clock`) | **122.0 ps, open** (A0's tree) |
+| static IR drop | 3% a rail (aim 2.5%) | 1.67% VSS, 1.18% VDD | the command's `ir` check passes |
+| routing | clean, signal layers M2 to M7 | 0 router violations, 624,492 um of wire | 0 router violations, 624,470 um, 1,271 nets rerouted |
+| DRC, LVS | clean | the command's `drc` and `lvs` checks pass; 87,935 markers of rules that the command does not judge | the same checks pass; 88,382 such markers |
+| power | at 900 MHz on the workload | 78.77 mW | 78.96 mW |
 | die area | at most 36,800 um2 (54% outline) | 36,782 um2, 241.32 x 152.42 um | the same outline (`frozen` check) |
-| utilization | 54% | 54.4% | 54.5% |
+| utilization | 54% | 54.4% | not read on run F07K |
 | outline | 1.6:1, long edges north and south | 236.95 x 147.96 um core, 1.601 | the same |
-| hold buffers | under 8% of cell area | 3.35% (`make check-hold`) | 3.48% |
-| SLVT share | at most 28% of instances (aim 25%) | 2.4% (`make check-vt`) | 2.4% |
-| instances touched by B0 | at most 3% | | 668 of 54,482 (1.23%, `make b0-check-touched`) |
-| instances | about 48,000 planned | 37,763 synthesized, 49,111 routed standard cells without fill, taps and ties | 49,672 routed standard cells without fill, taps and ties |
+| hold buffers | under 8% of cell area | 3.35% (`make check-hold`) | not measured on run F07K |
+| SLVT share | at most 28% of instances (aim 25%) | 2.4% (`make check-vt`) | not measured on run F07K |
+| instances touched by B0 | at most 3% | | 584 of 54,482 (1.07%, `make b0-check-touched`) |
+| instances | about 48,000 planned | 37,763 synthesized, 49,111 routed standard cells without fill, taps and ties | 509 added to A0's |
 | synthesized cells | at most 96,000 | 37,763 (`size` check) | the same netlist before the ECO |
 
 The specification plans about 48,000 instances. The cell ceiling of the
@@ -83,11 +85,12 @@ the clock tree (`runs/f02_clock_tree.rst`), routing
 (`runs/f02_routing.rst`), shift hold (`runs/f02_shift_hold.rst`), the routed
 repair (`runs/f03_routed_repair.rst`, `runs/f04_routed_repair.rst`), the
 routed touch-up (`runs/f05_touchup.rst`), B0's ECO (`runs/f05_b0.rst`),
-the rebuild from an empty folder (`runs/f06_rebuild.rst`) and the release
-(`runs/f07_release.rst`). Short excerpts of the sign-off output and the
-hand-off reports of run F07 are in `runs/f07_*.txt`, and
-`runs/signoff.csv` holds the command's recorded figures of both revisions
-from run F07.
+the rebuild from an empty folder (`runs/f06_rebuild.rst`), release 1.0
+(`runs/f07_release.rst`), the clock tree's tail (`runs/f08_clock_tail.rst`)
+and release 1.1 with B0 among A0's wires (`runs/f09_release.rst`). Short
+excerpts of the sign-off output and the hand-off reports of run F07 are in
+`runs/f07_*.txt`, and `runs/signoff.csv` holds the command's recorded
+figures of both revisions from run F07.
 
 ## Using the repository
 
