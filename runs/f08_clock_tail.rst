@@ -124,6 +124,11 @@ SS (``cts_tree_summary.txt``, ``global_route_summary.txt``):
      - 243.5 / 275.5 / 289.0 / 301.1 / 309.5
      - 247.5 / 280.4 / 301.6 / 361.0 / 367.5
 
+Without derates, over the 8,307 clock pins that the timer lists, the tree
+stage's estimate spans 70.4 ps in F07 and C10, 67.4 ps in C08, 61.4 ps in
+C09, 61.1 ps in C11 and 56.3 ps in C07, so C07, C09 and C11 meet the aim of
+65 ps at the tree stage. No trial reaches 70 ps at global route.
+
 A far pin is a leaf net's clock pin more than 20 um from the middle of the
 net's loads (30 in F07's placement, four on ``cfg_clk``). An early
 register is one hung on a trunk net more than 15 ps before the mean
