@@ -106,10 +106,17 @@ before it ended, to free memory for run F08's route; run F09 routes it.
 Run F09
 -------
 
-``make signoff SIGNOFF_RECORD=1`` on a clean clone of commit ``357ff0f``,
-a sibling of the workspace that holds the locked limits, with an empty
-``HOME``, started at 07:19 on 15 cores and 47 GB. A0's stages are those of
-run F07 byte for byte: since commit ``10131ab``, ``flow/`` has changed
-only in the layout picture's and the hand-off's scripts, and ``scripts/``
-only in the hand-off's interface report and the clock check's latency
-table.
+``make b0-gds``, ``make b0-signoff`` and B0's own checks in run F07's build
+folder with the scripts of commit ``357ff0f``. Since the stages are keyed on
+the content of their inputs and A0's are those of run F07 byte for byte
+(since commit ``10131ab``, ``flow/`` has changed only in the layout
+picture's and the hand-off's scripts, and ``scripts/`` only in the
+hand-off's interface report and the clock check's latency table), make
+rebuilt no A0 stage and started at B0's ECO, which wrote the same
+``eco_placed.odb`` as run F07K.
+
+A ``make signoff SIGNOFF_RECORD=1`` on a clean clone of commit ``357ff0f``
+was started and stopped 24 minutes in, at A0's detailed route: it needs
+about 3 hours 10 minutes, more than this session had left, and two
+detailed routes do not fit in the machine's 47 GB together, so it could
+not run beside B0's build. Release 1.1 therefore still needs that run.
