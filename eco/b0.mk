@@ -61,58 +61,39 @@ $(B0_KEYS)/eco_spef.key: $(B0_BUILD)/eco.odb eco/extract.tcl flow/finish.tcl flo
 $(B0_BUILD)/eco.spef: $(B0_KEYS)/eco_spef.key
 	$(call b0_step,eco_spef,EXTRACT_DB=$(B0_BUILD)/eco.odb EXTRACT_SPEF=$@,eco/extract.tcl)
 
-# Routed touch-up: larger drivers and cluster buffers on the data nets that the route left over
-# 85 ps at SS, judged on its extracted wires (eco/b0_touchup.tcl)
-$(B0_KEYS)/touchup.key: $(B0_BUILD)/eco.odb $(B0_BUILD)/eco.spef eco/b0_touchup.tcl eco/b0_common.tcl \
-		flow/eco_common.tcl flow/touchup_common.tcl $(BACKEND_COMMON) constraints/b0_func.sdc FORCE
-	$(call flow_key,$^,touchup)
+# Routed touch-ups: larger drivers and cluster buffers on the data nets that the route left over
+# 85 ps at SS, judged on its extracted wires (eco/b0_touchup.tcl), each routed among the kept wires
+# The first round runs on B0's route and judges its own cluster buffers' input nets on estimates;
+# routed, a few of them came out over 100 ps (3 pins at up to 105.3 ps on run F07's database). The
+# second runs on the first one's route and mends them on their routed wires.
+# $(1) input database and extraction, $(2) the round's name
+define b0_touchup_round
+$$(B0_KEYS)/$(2).key: $$(B0_BUILD)/$(1).odb $$(B0_BUILD)/$(1).spef eco/b0_touchup.tcl eco/b0_common.tcl \
+		flow/eco_common.tcl flow/touchup_common.tcl $$(BACKEND_COMMON) constraints/b0_func.sdc FORCE
+	$$(call flow_key,$$^,$(2))
 
-$(B0_BUILD)/touchup_placed.odb: $(B0_KEYS)/touchup.key
-	$(call b0_step,touchup,,eco/b0_touchup.tcl)
-	@grep "^b0_touchup:" $(B0_LOGS)/touchup.log | tail -16
+$$(B0_BUILD)/$(2)_placed.odb: $$(B0_KEYS)/$(2).key
+	$$(call b0_step,$(2),TOUCHUP_INPUT=$(1) TOUCHUP_OUTPUT=$(2),eco/b0_touchup.tcl)
+	@grep "^b0_touchup:" $$(B0_LOGS)/$(2).log | tail -16
 
-# Detailed route of the touch-up among the kept wires
-$(B0_KEYS)/touchup_route.key: $(B0_BUILD)/touchup_placed.odb flow/kept_route.tcl flow/eco_common.tcl \
+$$(B0_KEYS)/$(2)_route.key: $$(B0_BUILD)/$(2)_placed.odb flow/kept_route.tcl flow/eco_common.tcl \
 		flow/platform.tcl FORCE
-	$(call flow_key,$^,touchup_route $(ECO_ROUTE_PASSES))
+	$$(call flow_key,$$^,$(2)_route $$(ECO_ROUTE_PASSES))
 
-$(B0_BUILD)/touchup.odb: $(B0_KEYS)/touchup_route.key
-	@echo "b0: touchup_route, among the kept wires"
-	@$(call kept_route,$(B0_BUILD),$(B0_LOGS),touchup_placed,touchup)
-	@grep "^kept_route:" $(B0_LOGS)/touchup_route.log
+$$(B0_BUILD)/$(2).odb: $$(B0_KEYS)/$(2)_route.key
+	@echo "b0: $(2)_route, among the kept wires"
+	@$$(call kept_route,$$(B0_BUILD),$$(B0_LOGS),$(2)_placed,$(2))
+	@grep "^kept_route:" $$(B0_LOGS)/$(2)_route.log
 
-$(B0_KEYS)/touchup_spef.key: $(B0_BUILD)/touchup.odb eco/extract.tcl flow/finish.tcl flow/platform.tcl FORCE
-	$(call flow_key,$^,touchup_spef)
+$$(B0_KEYS)/$(2)_spef.key: $$(B0_BUILD)/$(2).odb eco/extract.tcl flow/finish.tcl flow/platform.tcl FORCE
+	$$(call flow_key,$$^,$(2)_spef)
 
-$(B0_BUILD)/touchup.spef: $(B0_KEYS)/touchup_spef.key
-	$(call b0_step,touchup_spef,EXTRACT_DB=$(B0_BUILD)/touchup.odb EXTRACT_SPEF=$@,eco/extract.tcl)
+$$(B0_BUILD)/$(2).spef: $$(B0_KEYS)/$(2)_spef.key
+	$$(call b0_step,$(2)_spef,EXTRACT_DB=$$(B0_BUILD)/$(2).odb EXTRACT_SPEF=$$@,eco/extract.tcl)
+endef
 
-# Second routed touch-up on the first one's route and extracted wires
-# The first round judges its own cluster buffers' input nets on estimates; routed, a few of them
-# came out over 100 ps (3 pins at up to 105.3 ps on run F07's database). This round mends them on
-# their routed wires, mostly by larger drivers.
-$(B0_KEYS)/touchup2.key: $(B0_BUILD)/touchup.odb $(B0_BUILD)/touchup.spef eco/b0_touchup.tcl eco/b0_common.tcl \
-		flow/eco_common.tcl flow/touchup_common.tcl $(BACKEND_COMMON) constraints/b0_func.sdc FORCE
-	$(call flow_key,$^,touchup2)
-
-$(B0_BUILD)/touchup2_placed.odb: $(B0_KEYS)/touchup2.key
-	$(call b0_step,touchup2,TOUCHUP_INPUT=touchup TOUCHUP_OUTPUT=touchup2,eco/b0_touchup.tcl)
-	@grep "^b0_touchup:" $(B0_LOGS)/touchup2.log | tail -16
-
-$(B0_KEYS)/touchup2_route.key: $(B0_BUILD)/touchup2_placed.odb flow/kept_route.tcl flow/eco_common.tcl \
-		flow/platform.tcl FORCE
-	$(call flow_key,$^,touchup2_route $(ECO_ROUTE_PASSES))
-
-$(B0_BUILD)/touchup2.odb: $(B0_KEYS)/touchup2_route.key
-	@echo "b0: touchup2_route, among the kept wires"
-	@$(call kept_route,$(B0_BUILD),$(B0_LOGS),touchup2_placed,touchup2)
-	@grep "^kept_route:" $(B0_LOGS)/touchup2_route.log
-
-$(B0_KEYS)/touchup2_spef.key: $(B0_BUILD)/touchup2.odb eco/extract.tcl flow/finish.tcl flow/platform.tcl FORCE
-	$(call flow_key,$^,touchup2_spef)
-
-$(B0_BUILD)/touchup2.spef: $(B0_KEYS)/touchup2_spef.key
-	$(call b0_step,touchup2_spef,EXTRACT_DB=$(B0_BUILD)/touchup2.odb EXTRACT_SPEF=$@,eco/extract.tcl)
+$(eval $(call b0_touchup_round,eco,touchup))
+$(eval $(call b0_touchup_round,touchup,touchup2))
 
 # Hold touch-up by threshold swaps on the routed database, on its own extraction
 $(B0_KEYS)/hold_vt.key: $(B0_BUILD)/touchup2.odb $(B0_BUILD)/touchup2.spef eco/b0_hold_vt.tcl flow/eco_common.tcl \
