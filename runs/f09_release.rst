@@ -81,20 +81,17 @@ sign-off run and own checks:
      - 509, 63, 28
    * - instances touched (``make b0-check-touched``)
      - 668 (1.23%)
-     - 584 (1.07%)
+     - not measured
    * - data pins over 100 ps at SS (``make b0-check-data-slew``)
      - 2, worst 105.7 ps
      - 3, worst 105.3 ps
-   * - ``l2_clk`` skew, insertion at SS (``make b0-check-clock``)
-     - 120.8, 334.3 ps
-     - 122.0, 335.1 ps
 
 The sign-off command passed every check of run F07K but ``record``, whose
 recorded setup slack was run F07B's (28 passed). Of A0's 1,039 clock nets,
 1,020 kept their wires exactly (the DEF's routing text compared net by
 net); the router changed short pieces of the other 19 near pins while it
 cleared its own violations, the trunk nets ``clknet_0_l2_clk`` and
-``clknet_1_0_0_l2_clk`` among them. That moved the skew by 1.2 ps.
+``clknet_1_0_0_l2_clk`` among them.
 
 The 3 data pins left are the inputs of cluster buffers that the first
 touch-up placed (``b0_touchup_cluster23725/A`` to ``23727/A``). The second
@@ -120,3 +117,61 @@ was started and stopped 24 minutes in, at A0's detailed route: it needs
 about 3 hours 10 minutes, more than this session had left, and two
 detailed routes do not fit in the machine's 47 GB together, so it could
 not run beside B0's build. Release 1.1 therefore still needs that run.
+
+What run F09 gave
+-----------------
+
+Every B0 stage ran once, in 56 minutes, and each route ended clean at its
+first try: the ECO's route among A0's wires in 18 minutes, the first
+touch-up's in 16, the second's in 17. The databases equal run F07K's (its
+ECO and first touch-up wrote the same ``eco_placed.odb`` and
+``touchup_placed.odb``). B0's sign-off run (``runs/f09_b0_signoff.txt``,
+12 minutes on 8 jobs) printed ``SIGNOFF PASS bergelmir_wp_b0: 29 passed``
+with the locked limits compared, and renewed B0's rows of
+``runs/signoff.csv``. Of B0's own checks, every one passes but the clock
+check's skew, which B0 takes over with A0's tree, and each new check
+failed on its bad input (``make b0-checks-bad``).
+
+.. list-table:: B0, runs F07B and F09
+   :header-rows: 1
+
+   * - figure
+     - run F07B (release 1.0)
+     - run F09
+   * - setup at SS (TT, FF)
+     - +10.1 ps (+176.5, +221.0)
+     - +32.8 ps (+176.2, +220.5); A0 +34.8 ps
+   * - hold at FF, 10 ps uncertainty
+     - +1.5 ps
+     - +2.0 ps
+   * - shift mode, setup at SS and hold at FF
+     - +329.0 ps, +1.5 ps
+     - +330.7 ps, +2.0 ps
+   * - data pins over 100 ps at SS
+     - 2, both 105.7 ps
+     - 0
+   * - ``frozen``: added, resized, moved; nets rerouted
+     - 561, 107; 29,927
+     - 520, 64, 28; 1,289
+   * - clock nets whose wires differ from A0's
+     - every one rerouted
+     - 20 of 1,039, in short pieces near pins
+   * - instances touched
+     - 668 of 54,482 (1.23%)
+     - 584 (1.07%)
+   * - ``l2_clk`` skew and insertion at SS
+     - 120.8, 334.3 ps
+     - 122.0, 335.1 ps
+   * - clock-pin transition at TT, worst
+     - 55.3 ps
+     - 55.4 ps
+   * - power; IR drop VSS, VDD
+     - 79.00 mW; 1.67%, 1.18%
+     - 78.97 mW; 1.67%, 1.18%
+   * - hold buffers; SLVT share
+     - 3.48%; 2.4%
+     - 3.45%; 2.4%
+
+The data-net miss of releases 1.0 and 1.0's predecessors is closed, and the
+``data_slew`` row is gone from ``signoff/pending``. B0's setup is within
+2 ps of A0's. The skew row stays, for both revisions.

@@ -22,16 +22,16 @@ bergelmir_wp_b0,bench_done_to_record_cycles,3
 bergelmir_wp_b0,bench_grid_share_rate,0.4565
 bergelmir_wp_b0,bench_points_per_cycle,4
 bergelmir_wp_b0,bench_share_rate,0
-bergelmir_wp_b0,cell_area_um2,7568.99
+bergelmir_wp_b0,cell_area_um2,7562.92
 bergelmir_wp_b0,core_area_um2,35059.4
 bergelmir_wp_b0,die_area_um2,36782
 bergelmir_wp_b0,excepted_endpoints,12335
 bergelmir_wp_b0,exceptions,17
-bergelmir_wp_b0,hold_slack_ns,0.00154
+bergelmir_wp_b0,hold_slack_ns,0.002007
 bergelmir_wp_b0,max_delays_ns,1
 bergelmir_wp_b0,period_ns,1.111
-bergelmir_wp_b0,power_mw,78.997
-bergelmir_wp_b0,setup_slack_ns,0.010057
+bergelmir_wp_b0,power_mw,78.9651
+bergelmir_wp_b0,setup_slack_ns,0.032831
 bergelmir_wp_b0,synth_cells,37763
 bergelmir_wp_b0,timed_endpoints,39590
-bergelmir_wp_b0,wire_length_um,624323
+bergelmir_wp_b0,wire_length_um,624492
