@@ -121,7 +121,7 @@ not run beside B0's build. Release 1.1 therefore still needs that run.
 What run F09 gave
 -----------------
 
-Every B0 stage ran once, in 56 minutes, and each route ended clean at its
+Every B0 stage ran once, in 57 minutes, and each route ended clean at its
 first try: the ECO's route among A0's wires in 18 minutes, the first
 touch-up's in 16, the second's in 17. The databases equal run F07K's (its
 ECO and first touch-up wrote the same ``eco_placed.odb`` and
@@ -172,6 +172,6 @@ failed on its bad input (``make b0-checks-bad``).
      - 3.48%; 2.4%
      - 3.45%; 2.4%
 
-The data-net miss of releases 1.0 and 1.0's predecessors is closed, and the
+The data-net miss of release 1.0 is closed, and the
 ``data_slew`` row is gone from ``signoff/pending``. B0's setup is within
 2 ps of A0's. The skew row stays, for both revisions.

@@ -45,6 +45,7 @@ C09   global route  236.95 x 147.96  +35.5       0         +7.3 (FF) 0          
 C10   global route  236.95 x 147.96  +33.4       0         +10.0 (FF) 0         none  7,358 um2    f08_clock_tail
 C11   global route  236.95 x 147.96  +35.6       0         +6.7 (FF) 0          none  7,454 um2    f08_clock_tail
 F08   GDS           236.95 x 147.96  +28.7 (6)   0         +0.7 (FF) 0          0     7,482 um2    f08_clock_tail
+F09B  GDS           236.95 x 147.96  +32.8       0         +2.0 (3)  0          0     7,563 um2    f09_release
 ===== ============= ================ =========== ========= ========= ========== ===== ============ ======
 
 (1) one reset path to ``sl_valid``, a constraint fault since fixed; every other endpoint met setup.
@@ -62,7 +63,9 @@ F06 and F06S); F07X is F07B's touch-up run again with its midway repeaters
 from 25 um, and F07Y with the drivers of far cluster buffers upsized, neither
 taken; F07K is B0 on run F07's A0 with its changes routed among A0's wires
 and one routed touch-up; C05 to C11 are tree-stage trials on run F07's
-placement, and F08 is C10 routed to GDS from a clean clone, not taken. The
+placement, and F08 is C10 routed to GDS from a clean clone, not taken;
+F09B is B0 with both routed touch-ups, built by make in run F07's build
+folder on F07's A0. The
 sign-off command's figures for the same database are in each record.
 
 (2) first global route, before any repair, stopped there; after the tree the

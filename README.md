@@ -15,63 +15,65 @@ map).
 
 ![Routed design](runs/routed.png)
 
-## Status: release 1.1 in progress, not signed off
+## Status: not signed off; release 1.1 not yet built from a clean clone
 
-**Neither revision is signed off.** The sign-off command passes A0 and B0,
-but the specification signs a revision off only when every project check
-passes too, and two project targets are missed (both stand in
-`signoff/pending` with their causes):
+**Neither revision is signed off.** The sign-off command passes A0 and B0
+(SIGNOFF PASS), but the specification signs a revision off only when every
+project check passes too, and one project target is missed in both: the
+`l2_clk` skew at SS, 121.6 ps in A0 (run F07) and 122.0 ps in B0, which
+keeps A0's tree (run F09), against 80 ps (project clock check). It stands
+in `signoff/pending` after four attempts. The fourth
+(`runs/f08_clock_tail.rst`) finds that only 16 of the 8,311 sinks lie
+outside the fullest 80 ps window, and that neither the tree stage nor the
+global route sees the leaf net that sets the late end; its one routed trial
+(run F08) read 120.3 ps and failed two of the command's checks, so A0
+keeps run F07's tree.
 
-- `l2_clk` skew at SS: 121.6 ps in A0 against 80 ps (project clock check,
-  run F07), and 122.0 ps in B0, which keeps A0's tree (run F07K). Four
-  attempts are recorded; the fourth (`runs/f08_clock_tail.rst`) finds that
-  16 of the 8,311 sinks lie outside the fullest 80 ps window and that
-  neither the tree stage nor the global route sees the leaf net that sets
-  the late end.
-- B0's data-net transition at SS: 3 pins at up to 105.3 ps against B0's
-  100 ps after B0's first routed touch-up (project data-slew check, run
-  F07K). The second routed touch-up, which the scripts now run, leaves 0
-  pins over 100 ps by its own estimate; its route is being built in run
-  F09.
+B0's data-net target is met: 0 pins over 100 ps at SS (run F09), where
+release 1.0 had 2 at 105.7 ps. B0 is now an ECO among A0's wires: its
+changes are routed alone, registers and clock gates keep their sizes, and a
+second routed touch-up mends the first one's new nets
+(`runs/f09_release.rst`).
 
-Release 1.1 keeps A0 as run F07 built it (every A0 stage script is that of
-commit `10131ab`) and makes B0 as an ECO among A0's wires, with its changes
-routed alone, registers and clock gates held at their sizes, and a second
-routed touch-up (`runs/f09_release.rst`). Run F09, `make signoff
-SIGNOFF_RECORD=1` on a clean clone of commit `357ff0f`, is building both
-revisions; until it ends, A0's figures below are run F07's and B0's are run
-F07K's (B0's scripts up to the first touch-up, on run F07's A0).
+The figures come from two runs. A0 is run F07: `make signoff` on a clean
+clone of commit `10131ab`. Every A0 stage script is still that commit's,
+and make rebuilt none of them for run F09. B0 is run F09: `make b0-gds`,
+the B0 sign-off and B0's own checks in run F07's build folder, with the
+scripts of commit `357ff0f`. The `make signoff` of release 1.1 on a clean
+clone (about 3 hours 10 minutes) has not been run to its end: it was started
+and stopped at A0's detailed route, for want of session time. So release
+1.1 is not made yet.
 
 | revision | whole sign-off run | `--release` run |
 |---|---|---|
-| A0 | run F07: SIGNOFF PASS, 27 checks | run F07: SIGNOFF PASS, 29 checks (`runs/f07_release_a0.txt`) |
-| B0 | run F07K: every check passes but `record`, whose figures are run F07B's (28 checks) | not run |
+| A0 | run F07: SIGNOFF PASS, 27 checks (lock not applicable in that clone) | run F07: SIGNOFF PASS, 29 checks (`runs/f07_release_a0.txt`) |
+| B0 | run F09: SIGNOFF PASS, 29 checks, lock compared (`runs/f09_b0_signoff.txt`) | run F09: see `runs/f09_release_b0.txt` |
 
-| target | limit | A0 (run F07, commit `10131ab`) | B0 (run F07K, first touch-up only) |
+| target | limit | A0 (run F07, commit `10131ab`) | B0 (run F09, commit `357ff0f`) |
 |---|---|---|---|
 | intake rate | 4 points a cycle | 4.000 (bench `test=workload`) | same RTL, 4.000 |
 | wave issue | 8 cycles a wave | 8.000 | same RTL, 8.000 |
 | wave-done to record | 5 cycles | 3 | same RTL, 3 |
 | coverage | 90% of lines and branches | 100%, 100% | same RTL, 100%, 100% |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | same RTL, same result |
-| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | +34.8 ps (TT +176.4, FF +220.5) | +32.7 ps (TT +177.0, FF +220.4) |
-| hold at FF | met; 5 ps uncertainty in A0, 10 ps in B0 | +1.9 ps | +1.9 ps |
-| shift mode | met | setup +329.5 ps at SS, hold +1.9 ps at FF | setup +329.5 ps, hold +1.9 ps |
-| data-net transition | 150 ps in A0, 100 ps in B0 | 0 pins over 150 ps at every corner | **3 pins at up to 105.3 ps, open** (`make b0-check-data-slew`); 0 over 150 ps |
-| clock-pin transition at TT | 60 ps (the command's limit) | worst 55.4 ps | worst 55.2 ps |
+| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | +34.8 ps (TT +176.4, FF +220.5) | +32.8 ps (TT +176.2, FF +220.5) |
+| hold at FF | met; 5 ps uncertainty in A0, 10 ps in B0 | +1.9 ps | +2.0 ps |
+| shift mode | met | setup +329.5 ps at SS, hold +1.9 ps at FF | setup +330.7 ps, hold +2.0 ps |
+| data-net transition | 150 ps in A0, 100 ps in B0 | 0 pins over 150 ps at every corner | 0 pins over 100 ps at SS (`make b0-check-data-slew`) |
+| clock-pin transition at TT | 60 ps (the command's limit) | worst 55.4 ps | worst 55.4 ps |
 | clock insertion at SS | 350 ps | 334.7 ps (`make check-clock`) | 335.1 ps |
 | clock skew at SS | 80 ps | **121.6 ps, open** (`make check-clock`) | **122.0 ps, open** (A0's tree) |
-| static IR drop | 3% a rail (aim 2.5%) | 1.67% VSS, 1.18% VDD | the command's `ir` check passes |
-| routing | clean, signal layers M2 to M7 | 0 router violations, 624,492 um of wire | 0 router violations, 624,470 um, 1,271 nets rerouted |
+| static IR drop | 3% a rail (aim 2.5%) | 1.67% VSS, 1.18% VDD | 1.67% VSS, 1.18% VDD |
+| routing | clean, signal layers M2 to M7 | 0 router violations, 624,492 um of wire | 0 router violations, 624,492 um; 1,289 nets rerouted |
 | DRC, LVS | clean | the command's `drc` and `lvs` checks pass; 87,935 markers of rules that the command does not judge | the same checks pass; 88,382 such markers |
-| power | at 900 MHz on the workload | 78.77 mW | 78.96 mW |
+| power | at 900 MHz on the workload | 78.77 mW | 78.97 mW |
 | die area | at most 36,800 um2 (54% outline) | 36,782 um2, 241.32 x 152.42 um | the same outline (`frozen` check) |
-| utilization | 54% | 54.4% | not read on run F07K |
+| utilization | 54% | 54.4% | the same outline, 7,562.9 um2 of cells against A0's 7,505 |
 | outline | 1.6:1, long edges north and south | 236.95 x 147.96 um core, 1.601 | the same |
-| hold buffers | under 8% of cell area | 3.35% (`make check-hold`) | not measured on run F07K |
-| SLVT share | at most 28% of instances (aim 25%) | 2.4% (`make check-vt`) | not measured on run F07K |
+| hold buffers | under 8% of cell area | 3.35% (`make check-hold`) | 3.45% |
+| SLVT share | at most 28% of instances (aim 25%) | 2.4% (`make check-vt`) | 2.4% |
 | instances touched by B0 | at most 3% | | 584 of 54,482 (1.07%, `make b0-check-touched`) |
-| instances | about 48,000 planned | 37,763 synthesized, 49,111 routed standard cells without fill, taps and ties | 509 added to A0's |
+| instances | about 48,000 planned | 37,763 synthesized, 49,111 routed standard cells without fill, taps and ties | A0's with 520 added |
 | synthesized cells | at most 96,000 | 37,763 (`size` check) | the same netlist before the ECO |
 
 The specification plans about 48,000 instances. The cell ceiling of the
@@ -122,8 +124,10 @@ final database after 1 hour 36 minutes (synthesis to the power grid 1.5
 minutes, placement 8, the tree 4, global route with repair 8, the detailed
 route 25.5 on 12 threads, the routed repair with its route of the whole
 block 31.5, the routed touch-up with its route among the kept wires 18),
-A0's sign-off in 27 minutes on 4 jobs beside B0's build (57 minutes, 45 of
-them in B0's two routes), and B0's sign-off and checks in 17 minutes. The
+A0's sign-off in 27 minutes on 4 jobs beside B0's build, and B0's sign-off
+and checks in 17 minutes. B0's build as it now is took 57 minutes in run
+F09, 51 of them in its three routes among A0's wires, and its sign-off 12
+minutes on 8 jobs. The
 stages have their own targets (`make flow-eco`, `make flow-touchup`, `make
 b0-gds`, `make b0-signoff`), and each is rebuilt only when the content of
 its inputs changes.
