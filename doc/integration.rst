@@ -9,12 +9,13 @@ floorplan without moving anything around it. Behaviour at the ports and register
 given in the interface specification (*Bergelmir-WP interface*). This document
 gives what you need to place, power, clock and test the block.
 
-This is release 1.0 of both revisions. Every figure names the run that
-measured it. Run F07 is ``make signoff`` on a clean clone of commit
-``10131ab``, which built A0 and then B0 from A0's routed database; A0 came
-out the same as run F06 and B0 the same as run F06S in every figure
-compared. A figure that names run F07 without a revision is A0's. Every
-other number is a target or a design value.
+Neither revision is signed off yet: both miss the ``l2_clk`` skew target
+(see Open items). Every figure names the run that measured it. A0 is run
+F07, ``make signoff`` on a clean clone of commit ``10131ab``; a figure that
+names run F07 without a revision is A0's. B0 is run F09, B0's stages built
+by make on run F07's A0 with the scripts of commit ``357ff0f``, which route
+B0's changes among A0's wires. Every other number is a target or a design
+value.
 
 Views
 -----
@@ -105,24 +106,24 @@ each revision's latency is measured on its own.
      - 177.7 to 211.3
      - 151.3 to 184.4
    * - B0, earliest of 8,296 registers
-     - 210.9
-     - 168.0
-     - 144.2
+     - 210.4
+     - 167.5
+     - 143.7
    * - B0, mean over the registers
-     - 262.9
-     - 207.3
-     - 176.8
+     - 263.4
+     - 207.7
+     - 177.3
    * - B0, latest register
-     - 327.8
-     - 264.6
-     - 233.7
+     - 328.5
+     - 266.3
+     - 236.3
    * - B0, 15 SRAM clock pins
-     - 224.2 to 262.8
-     - 176.7 to 210.9
-     - 150.3 to 184.1
+     - 225.1 to 262.6
+     - 177.6 to 210.7
+     - 151.3 to 184.7
 
 A0's figures are from run F07 (whose figures equal run F06's), B0's from
-B0 on run F07. The project's clock check, which takes each sink's latest arrival
+run F09. The project's clock check, which takes each sink's latest arrival
 without derates, reads A0's insertion as 334.7 ps and its skew as 121.6 ps
 at SS (run F07).
 
@@ -260,13 +261,13 @@ the drop has to be judged again on your map.
      - B0
    * - total power, workload at 900 MHz (the sign-off command's power check)
      - 78.77 mW (run F07)
-     - 79.00 mW (B0 on run F07)
+     - 78.97 mW (run F09)
    * - static drop on ``VDD``, limit 3%
      - 1.18% (run F07)
-     - 1.18% (B0 on run F07)
+     - 1.18% (run F09)
    * - static drop on ``VSS``, limit 3%
      - 1.67% (run F07)
-     - 1.67% (B0 on run F07)
+     - 1.67% (run F09)
 
 The drop limit of 3% a rail is the block's share. The chip's own drop comes
 on top of it.
@@ -359,17 +360,16 @@ Revisions
      - 100 ps
    * - setup at SS, 35 ps uncertainty
      - met, +34.8 ps (run F07)
-     - met, +10.1 ps (B0 on run F07)
+     - met, +32.8 ps (run F09)
    * - hold at FF
      - met, +1.9 ps (run F07)
-     - met, +1.5 ps with 10 ps of uncertainty (B0 on run F07)
+     - met, +2.0 ps with 10 ps of uncertainty (run F09)
    * - data-net pins over the limit at SS
      - 0 over 150 ps (run F07)
-     - 2 data pins over 100 ps (both 105.7 ps), open; 0 over 150 ps
-       (B0 on run F07)
+     - 0 over 100 ps (run F09)
    * - instances touched by the ECO, at most 3%
      -
-     - 668 of 54,482, 1.23% (B0 on run F07)
+     - 584 of 54,482, 1.07% (run F09)
 
 B0 adds and resizes cells only. A0's other cells keep their places, the clock
 tree keeps its cells and connections, and no more than 3% of A0's instances
@@ -380,15 +380,15 @@ clock tree and logic.
 Open items
 ----------
 
-Both revisions are signed off: SIGNOFF PASS in the whole sign-off run and
-in the ``--release`` run of each, on run F07. Each miss of a project
-target stands in ``signoff/pending`` with its figure and cause, and the
-runs are recorded under ``runs/``. Three points concern you at the
-boundary:
+The sign-off command passes both revisions (SIGNOFF PASS: A0 in run F07,
+B0 in run F09), but neither is signed off, because the project's clock
+check misses its skew target in both. That miss stands in
+``signoff/pending`` with its figure and cause, and the runs are recorded
+under ``runs/``. Three points concern you at the boundary:
 
 * The ``l2_clk`` skew widens the spread around the mean latency that your
-  interfaces see. It is 121.6 ps at SS in A0 and 120.8 ps in B0 (run F07,
-  project clock check, each sink's latest arrival without derates) against
+  interfaces see. It is 121.6 ps at SS in A0 (run F07) and 122.0 ps in B0
+  (run F09, project clock check, each sink's latest arrival without derates) against
   the 80 ps target; the register latencies in the table above span 117.6 ps
   at SS in A0.
 * B0 keeps A0's clock tree, so any clock-pin transition or skew that misses
@@ -396,7 +396,5 @@ boundary:
 * The sign-off command holds B0 to a transition limit of 150 ps on every net,
   because the timer cannot give clock and data nets different limits once
   the clocks are propagated. B0's 100 ps on data nets is the project's own
-  check (``make b0-check-data-slew``), which leaves the clock nets out. Two
-  data pins read 105.7 ps against it (B0 on run F07), the inputs of two
-  buffers on one net inside the block, 36 um from its ``INVx4`` driver; no
-  port is on it.
+  check (``make b0-check-data-slew``), which leaves the clock nets out. No
+  data pin is over it (run F09).

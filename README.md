@@ -73,7 +73,7 @@ and stopped at A0's detailed route, for want of session time. So release
 | hold buffers | under 8% of cell area | 3.35% (`make check-hold`) | 3.45% |
 | SLVT share | at most 28% of instances (aim 25%) | 2.4% (`make check-vt`) | 2.4% |
 | instances touched by B0 | at most 3% | | 584 of 54,482 (1.07%, `make b0-check-touched`) |
-| instances | about 48,000 planned | 37,763 synthesized, 49,111 routed standard cells without fill, taps and ties | A0's with 520 added |
+| instances | about 48,000 planned | 37,763 synthesized, 49,111 routed standard cells without fill, taps and ties | 49,631 routed standard cells without fill, taps and ties |
 | synthesized cells | at most 96,000 | 37,763 (`size` check) | the same netlist before the ECO |
 
 The specification plans about 48,000 instances. The cell ceiling of the
