@@ -107,9 +107,9 @@ mutants, and beside it the flow through placement in its own build folder
 bench, size, placement and the locked goals on the placed database. CI places
 without timing-driven placement and without the transition repair after it,
 which take 20 minutes in the flow; `make signoff` runs both. On a clean
-clone of commit `9bd65cc` beside the locked limits, with an empty `HOME`,
-`.ci/run` took 5 minutes on 15 cores (every check passed) while B0's
-release run went on beside it.
+clone of commit `fa1d007` beside the locked limits, with an empty `HOME`,
+`.ci/run` took 5 minutes 10 seconds on 15 cores (exit 0) while B0's
+release run and hand-off went on beside it.
 
 `make signoff` rebuilds every result from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks on A0, then builds B0 from A0's
