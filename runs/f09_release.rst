@@ -172,6 +172,10 @@ failed on its bad input (``make b0-checks-bad``).
      - 3.48%; 2.4%
      - 3.45%; 2.4%
 
+B0's ``--release`` run on the same databases (6 jobs, beside B0's hand-off
+views) printed ``SIGNOFF PASS bergelmir_wp_b0: 30 passed``, its record
+check comparing the figures just written (``runs/f09_release_b0.txt``).
+
 The data-net miss of release 1.0 is closed, and the
 ``data_slew`` row is gone from ``signoff/pending``. B0's setup is within
 2 ps of A0's. The skew row stays, for both revisions.

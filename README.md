@@ -47,7 +47,7 @@ and stopped at A0's detailed route, for want of session time. So release
 | revision | whole sign-off run | `--release` run |
 |---|---|---|
 | A0 | run F07: SIGNOFF PASS, 27 checks (lock not applicable in that clone) | run F07: SIGNOFF PASS, 29 checks (`runs/f07_release_a0.txt`) |
-| B0 | run F09: SIGNOFF PASS, 29 checks, lock compared (`runs/f09_b0_signoff.txt`) | run F09: see `runs/f09_release_b0.txt` |
+| B0 | run F09: SIGNOFF PASS, 29 checks, lock compared (`runs/f09_b0_signoff.txt`) | run F09: SIGNOFF PASS, 30 checks, record compared (`runs/f09_release_b0.txt`) |
 
 | target | limit | A0 (run F07, commit `10131ab`) | B0 (run F09, commit `357ff0f`) |
 |---|---|---|---|
