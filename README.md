@@ -36,7 +36,7 @@ second routed touch-up mends the first one's new nets
 (`runs/f09_release.rst`).
 
 The figures come from two runs. A0 is run F07: `make signoff` on a clean
-clone of commit `10131ab`. Every A0 stage script is still that commit's,
+clone of commit `10131ab`. Every A0 stage script but the layout picture's is still that commit's,
 and make rebuilt none of them for run F09. B0 is run F09: `make b0-gds`,
 the B0 sign-off and B0's own checks in run F07's build folder, with the
 scripts of commit `357ff0f`. The `make signoff` of release 1.1 on a clean
