@@ -82,7 +82,7 @@ $(FLOW_BUILD)/touchup_input.spef: $(FLOW_KEYS)/touchup_spef.key
 
 # Routed touch-up: a local second round, up to its legalized changes and their global routes
 $(FLOW_KEYS)/touchup.key: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/touchup_input.spef flow/touchup.tcl \
-		flow/touchup_common.tcl flow/eco_common.tcl flow/finish.tcl $(BACKEND_COMMON) FORCE
+		flow/touchup_common.tcl flow/clock_balance.tcl flow/eco_common.tcl flow/finish.tcl $(BACKEND_COMMON) FORCE
 	$(call flow_key,$^,touchup)
 
 $(FLOW_BUILD)/touchup_placed.odb: $(FLOW_KEYS)/touchup.key
