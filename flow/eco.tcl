@@ -4,16 +4,16 @@
 # repaired to 100 ps, then setup at SS and hold at FF. The changes are legalized alone and the
 # changed nets get new global routes; flow/eco_route.tcl routes the block in detail.
 #
-# The clock tree's skew is not repaired here. Run F03's routed repair delayed the earliest branches
-# with 333 buffers (late arrivals 277.3 to 347.2 ps before its route), but the skew counts the macro
-# clock pins, which review finding R10 keeps 25 to 30 ps ahead of their drivers (229.6 to 271.2 ps
-# in run F03), so the register tree's late tail (330.7 ps on gated groups of the slot window) sets
-# the skew whatever the early branches get, and delaying the macros with them cost hold at FF.
+# The clock tree's tails are balanced here, group by group (flow/clock_balance.tcl). Run F03's
+# routed repair delayed every early branch with 333 buffers instead, which left the register tree's
+# late tail (330.7 ps on gated groups of the slot window) where it was and cost hold at FF.
 
 source flow/platform.tcl
 source flow/backend.tcl
 source flow/eco_common.tcl
 source flow/finish.tcl
+source flow/touchup_common.tcl
+source flow/clock_balance.tcl
 set start_db [expr {[info exists ::env(ECO_START_DB)] ? $::env(ECO_START_DB) : "$build/route.odb"}]
 read_corner_views slow fast
 read_db $start_db
@@ -74,6 +74,14 @@ proc place_of {inst} {
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# List the clock tree's late registers
+# Sinks more than 70 ps after the start of the fullest 80 ps window count as late, which leaves
+# 10 ps for the routing of the changes. They are listed on the extracted wires before the clock
+# pins below get buffers (flow/clock_balance.tcl).
+lassign [balance_report eco_clock_before l2_clk 80.0 $summary] low high
+set late [expr {$low + 70.0}]
+set late_registers [balance_late_registers l2_clk $late]
+
 # Buffer register clock pins with slow edges
 # The tree builder hung a few registers on long branch stubs, whose edge at the pin exceeded the
 # 60 ps clock-pin limit at TT (147 ps in run F01, 101 to 115 ps at SS on four pins in run F02).
@@ -112,6 +120,24 @@ puts "eco: $sharpened clock pins buffered"
 # a placement estimate of a routed trunk put the latest sinks 50 ps later than its extraction. The
 # tree nets keep their extraction, in which the new buffer's input reads as a pin without wire.
 eco_estimate_changes $input_spef
+
+# Balance the clock tree's tails (flow/clock_balance.tcl)
+# Late groups get driver copies and their clock-pin buffers a larger size midway; then, against the
+# registers' own fullest window, the early register and the macro clocks that review finding R10
+# puts well ahead of their registers (32.1 and 30.2 ps at SS in run F07) get delay cells that bring
+# them to the registers' start, a lead of about 25 ps. The estimate of the new nets misses their
+# input wires, so the routed touch-up (flow/touchup.tcl) repairs hold and setup again on their
+# extraction: run T02, which balanced in the touch-up itself, left 88 endpoints up to 5.2 ps short of
+# hold at FF at the macros whose clocks it had delayed.
+puts "eco: [balance_copy_drivers l2_clk $late 100.0 25.0 15.0 BUFx12f_ASAP7_75t_SL] clock driver copies"
+eco_estimate_changes $input_spef
+puts "eco: [balance_resize_pin_buffers $late_registers BUFx12f_ASAP7_75t_SL] clock-pin buffers resized and moved"
+eco_estimate_changes $input_spef
+lassign [balance_report eco_clock_copied l2_clk 80.0 $summary register] low high
+puts "eco: [balance_delay_early l2_clk $low [expr {$low + 2.0}] \
+    {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}] clock delay cells"
+eco_estimate_changes $input_spef
+balance_report eco_clock_balanced l2_clk 80.0 $summary
 
 # Free the test controls
 # Under case analysis scan_en and scan_mode are constants, which repair_design leaves alone, and

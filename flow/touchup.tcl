@@ -9,9 +9,8 @@
 #   2. data nets with a pin over 130 ps at SS get a buffer for each cluster of loads, placed at the
 #      cluster;
 #   3. register clock pins over 80 ps at SS get their buffer moved to the pins, or a new one there;
-#   4. the clock tree's late and early tails are balanced on the extracted wires
-#      (flow/clock_balance.tcl);
-#   5. setup and hold are repaired again on the few changed nets.
+#   4. setup and hold are repaired again on the few changed nets, the routed repair's clock
+#      changes included, which this round reads routed and extracted.
 # The changes are legalized alone and get new global routes; flow/touchup_route.tcl routes them
 # among the kept wires.
 
@@ -95,23 +94,9 @@ dict for {net entries} $slow_clock {
 }
 eco_estimate_changes $input_spef
 
-# Balance the clock tree's tails (flow/clock_balance.tcl)
-# Sinks more than 70 ps after the start of the fullest 80 ps window count as late, which leaves
-# 10 ps for the routing of the new nets. The window for the early ones is then the registers'
-# alone: the macro clocks that review finding R10 puts well ahead of their registers (32.1 and
-# 30.2 ps at SS in run F07) are brought to the registers' start, a lead of about 25 ps.
-lassign [balance_report touchup_clock_before l2_clk 80.0 $summary] low high
-set late [expr {$low + 70.0}]
-set late_registers [balance_late_registers l2_clk $late]
-puts "touchup: [balance_copy_drivers l2_clk $late 100.0 25.0 15.0 BUFx12f_ASAP7_75t_SL] clock driver copies"
-eco_estimate_changes $input_spef
-puts "touchup: [balance_resize_pin_buffers $late_registers BUFx12f_ASAP7_75t_SL] clock-pin buffers resized and moved"
-eco_estimate_changes $input_spef
-lassign [balance_report touchup_clock_copied l2_clk 80.0 $summary register] low high
-puts "touchup: [balance_delay_early l2_clk $low [expr {$low + 2.0}] \
-    {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}] clock delay cells"
-eco_estimate_changes $input_spef
-balance_report touchup_clock_balanced l2_clk 80.0 $summary
+# Report the clock tree's spread
+# The routed repair balanced its tails (flow/eco.tcl); this round reads them on its route.
+balance_report touchup_clock l2_clk 80.0 $summary
 
 # Repair setup at SS and hold at FF on what changed
 # The cluster buffers add a stage to their loads, which the setup repair may take back where the
