@@ -125,9 +125,36 @@ $(FLOW_BUILD)/touchup.odb: $(FLOW_KEYS)/touchup_route.key
 	@$(call kept_route,$(FLOW_BUILD),$(FLOW_LOGS),touchup_placed,touchup)
 	@grep "^kept_route:" $(FLOW_LOGS)/touchup_route.log
 
+# Extracted wires of the first touch-up's route, for the second
+$(FLOW_KEYS)/touchup2_spef.key: $(FLOW_BUILD)/touchup.odb eco/extract.tcl flow/finish.tcl flow/platform.tcl FORCE
+	$(call flow_key,$^,touchup2_spef)
+
+$(FLOW_BUILD)/touchup2_input.spef: $(FLOW_KEYS)/touchup2_spef.key
+	$(call flow_extract,touchup2_spef,$(FLOW_BUILD)/touchup.odb,$@)
+
+# Second routed touch-up, on the first one's route, and its detailed route among the kept wires
+$(FLOW_KEYS)/touchup2.key: $(FLOW_BUILD)/touchup.odb $(FLOW_BUILD)/touchup2_input.spef flow/touchup.tcl \
+		flow/touchup_common.tcl flow/clock_balance.tcl flow/eco_common.tcl flow/finish.tcl $(BACKEND_COMMON) FORCE
+	$(call flow_key,$^,touchup2)
+
+$(FLOW_BUILD)/touchup2_placed.odb: $(FLOW_KEYS)/touchup2.key
+	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
+	@echo "flow: touchup2"
+	@TOUCHUP_ROUND=2 $(OPENROAD) flow/touchup.tcl > $(FLOW_LOGS)/touchup2.log 2>&1 \
+		|| { tail -40 $(FLOW_LOGS)/touchup2.log; echo "flow: touchup2 failed, see $(FLOW_LOGS)/touchup2.log"; exit 1; }
+	@grep "^touchup:" $(FLOW_LOGS)/touchup2.log | tail -12
+
+$(FLOW_KEYS)/touchup2_route.key: $(FLOW_BUILD)/touchup2_placed.odb flow/kept_route.tcl flow/eco_common.tcl \
+		flow/platform.tcl FORCE
+	$(call flow_key,$^,touchup2_route $(ECO_ROUTE_PASSES))
+
+$(FLOW_BUILD)/touchup2.odb: $(FLOW_KEYS)/touchup2_route.key
+	@$(call kept_route,$(FLOW_BUILD),$(FLOW_LOGS),touchup2_placed,touchup2)
+	@grep "^kept_route:" $(FLOW_LOGS)/touchup2_route.log
+
 # Fill and final views
-# Fill follows the routed touch-up.
-$(FLOW_KEYS)/fill.key: $(FLOW_BUILD)/touchup.odb flow/fill.tcl flow/finish.tcl flow/platform.tcl FORCE
+# Fill follows the second routed touch-up.
+$(FLOW_KEYS)/fill.key: $(FLOW_BUILD)/touchup2.odb flow/fill.tcl flow/finish.tcl flow/platform.tcl FORCE
 	$(call flow_key,$^,fill)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_KEYS)/fill.key
@@ -178,10 +205,11 @@ flow-eco: $(FLOW_BUILD)/eco_placed.odb
 flow-eco-route: $(FLOW_BUILD)/eco.odb
 flow-touchup: $(FLOW_BUILD)/touchup_placed.odb
 flow-touchup-route: $(FLOW_BUILD)/touchup.odb
+flow-touchup2: $(FLOW_BUILD)/touchup2.odb
 flow-fill: $(FLOW_BUILD)/final.odb
 flow-gds: $(FLOW_BUILD)/final.gds
 flow-route-report: $(FLOW_BUILD)/reports/route_slow_summary.txt
 flow-routed-image: $(FLOW_BUILD)/routed.png
 flow-final: flow-gds flow-route-report flow-routed-image
 
-.PHONY: flow-scan-stitch flow-cts flow-global-route flow-detail-route flow-eco flow-eco-route flow-touchup flow-touchup-route flow-fill flow-gds flow-route-report flow-routed-image flow-final
+.PHONY: flow-scan-stitch flow-cts flow-global-route flow-detail-route flow-eco flow-eco-route flow-touchup flow-touchup-route flow-touchup2 flow-fill flow-gds flow-route-report flow-routed-image flow-final

@@ -179,9 +179,9 @@ proc balance_place {iterm} {
 # is a far load of a long tree wire. The far loads of a net, clustered within span um, get a copy
 # of the driver at their centre, which drives the short stubs with a sharp edge; the net's driver
 # then carries one wire to the copy instead of the far branch. A cluster within near um of the
-# driver gets none. The pins are listed for every net before any buffer goes in, since a buffer
+# driver gets none, and one more than far um away gets its copy midway, as a repeater. The pins are listed for every net before any buffer goes in, since a buffer
 # estimates the nets that it touches again. Gives the count of copies.
-proc balance_copy_drivers {clock high slew_bound span near cell} {
+proc balance_copy_drivers {clock high slew_bound span near cell {far 1e9}} {
     set clusters {}
     foreach net [balance_tree_nets $clock] {
         set driver [balance_driver $net]
@@ -212,7 +212,12 @@ proc balance_copy_drivers {clock high slew_bound span near cell} {
         }
         foreach cluster [cluster_pins $slow $span] {
             set place [centroid $cluster]
-            if {[balance_distance $place [balance_place $driver]] > $near} {
+            set distance [balance_distance $place [balance_place $driver]]
+            if {$distance > $far} {
+                lassign [balance_place $driver] dx dy
+                set place [list [expr {([lindex $place 0] + $dx) / 2.0}] [expr {([lindex $place 1] + $dy) / 2.0}]]
+            }
+            if {$distance > $near} {
                 lappend clusters [list $cluster $place [$net getName]]
             }
         }
@@ -252,7 +257,8 @@ proc balance_resize_pin_buffers {late cell} {
             continue
         }
         set inst [$driver getInst]
-        if {![string match clock_pin_buffer* [$inst getName]] || [lsearch -exact $resized $inst] >= 0} {
+        if {![string match clock_pin_buffer* [$inst getName]] || [lsearch -exact $resized $inst] >= 0
+                || [[$inst getMaster] getName] eq $cell} {
             continue
         }
         set source [balance_driver [[$inst findITerm A] getNet]]

@@ -1,4 +1,8 @@
-# Routed touch-up: a second, local repair round on the routed repair's detailed route
+# Routed touch-up: local repair rounds on the routed repair's detailed route
+#
+# The first round (touchup) reads the routed repair's route (eco.odb), the second (touchup2, with
+# TOUCHUP_ROUND=2) the first one's route (touchup.odb), so that what the first round changed,
+# its clock changes included, is repaired again on its own extraction.
 #
 # The routed repair (flow/eco.tcl) judges its new nets on placement estimates, and the route that
 # follows it gives some of them much longer wires: run F04's route left 45 pins over 150 ps at SS,
@@ -21,19 +25,21 @@ source flow/finish.tcl
 source flow/touchup_common.tcl
 source flow/clock_balance.tcl
 read_corner_views slow fast
-read_db $build/eco.odb
+set round [expr {[info exists ::env(TOUCHUP_ROUND)] ? $::env(TOUCHUP_ROUND) : 1}]
+set stage [dict get {1 touchup 2 touchup2} $round]
+read_db $build/[dict get {1 eco 2 touchup} $round].odb
 restrict_cells
 set_layer_parasitics
 set reports $build/reports
 file mkdir $reports
-set summary $reports/touchup_summary.txt
+set summary $reports/${stage}_summary.txt
 file delete $summary
 puts "touchup: [name_nets_apart] nets renamed apart from instances"
-set input_spef $build/touchup_input.spef
+set input_spef $build/${stage}_input.spef
 eco_read_spef $input_spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-report_figures touchup_before {slow fast}
+report_figures ${stage}_before {slow fast}
 eco_report_state touchup start $summary 150
 set time_scale [expr {[sta::unit_scale time] / 1e-12}]
 lassign [eco_clock_tree] tree_nets tree_cells
@@ -94,9 +100,24 @@ dict for {net entries} $slow_clock {
 }
 eco_estimate_changes $input_spef
 
-# Report the clock tree's spread
-# The routed repair balanced its tails (flow/eco.tcl); this round reads them on its route.
-balance_report touchup_clock l2_clk 80.0 $summary
+# Balance the clock tree's late tail again on the routed repair's route (first round only)
+# The routed repair's driver copies are judged on an estimate that misses their input wires, and
+# the whole-block route that follows may give a copy on a long trunk branch a slow input edge: run
+# T03's route gave the copy on clknet_3_1__leaf_l2_clk_regs 142 ps of edge, and its ten registers
+# arrived at 322.5 ps, 6.5 ps past the window. Late groups are mended here once more, on their
+# extraction, with a repeater midway where the slow pins lie more than 40 um from their driver;
+# the second round then repairs hold and setup on this round's route. The second round only
+# reports the spread.
+lassign [balance_report ${stage}_clock l2_clk 80.0 $summary] low high
+if {$round == 1} {
+    set late [expr {$low + 70.0}]
+    set late_registers [balance_late_registers l2_clk $late]
+    puts "touchup: [balance_copy_drivers l2_clk $late 100.0 25.0 15.0 BUFx12f_ASAP7_75t_SL 40.0] clock driver copies"
+    eco_estimate_changes $input_spef
+    puts "touchup: [balance_resize_pin_buffers $late_registers BUFx12f_ASAP7_75t_SL] clock-pin buffers resized and moved"
+    eco_estimate_changes $input_spef
+    balance_report ${stage}_clock_balanced l2_clk 80.0 $summary
+}
 
 # Repair setup at SS and hold at FF on what changed
 # The cluster buffers add a stage to their loads, which the setup repair may take back where the
@@ -126,10 +147,10 @@ set kept [lmap inst $kept {
 }]
 puts "touchup: $added cells added, $resized resized, [llength $moved] moved"
 eco_legalize $kept
-set nets [eco_unroute $moving $before_nets $reports/touchup_congestion.rpt]
+set nets [eco_unroute $moving $before_nets $reports/${stage}_congestion.rpt]
 set line "touchup: $added cells added, $resized resized, [llength $moved] moved; $nets nets changed"
 puts $line
 set channel [open $summary a]
 puts $channel $line
 close $channel
-write_stage touchup_placed
+write_stage ${stage}_placed
