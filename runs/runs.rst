@@ -46,6 +46,10 @@ C10   global route  236.95 x 147.96  +33.4       0         +10.0 (FF) 0         
 C11   global route  236.95 x 147.96  +35.6       0         +6.7 (FF) 0          none  7,454 um2    f08_clock_tail
 F08   GDS           236.95 x 147.96  +28.7 (6)   0         +0.7 (FF) 0          0     7,482 um2    f08_clock_tail
 F09B  GDS           236.95 x 147.96  +32.8       0         +2.0 (3)  0          0     7,563 um2    f09_release
+T01   fill          236.95 x 147.96  +34.8 (7)   0         +5.0 (7)  0          0     not run      f10_clock_balance
+T02   fill          236.95 x 147.96  +32.7       0         −5.2 (FF) 0          0     not run      f10_clock_balance
+T03   fill          236.95 x 147.96  +31.4       0         +3.3 (FF) 0          0     not run      f10_clock_balance
+T04   touch-up      236.95 x 147.96  +27.8 (7)   0         +5.0 (7)  not run    none  not run      f10_clock_balance
 ===== ============= ================ =========== ========= ========= ========== ===== ============ ======
 
 (1) one reset path to ``sl_valid``, a constraint fault since fixed; every other endpoint met setup.
@@ -65,7 +69,10 @@ taken; F07K is B0 on run F07's A0 with its changes routed among A0's wires
 and one routed touch-up; C05 to C11 are tree-stage trials on run F07's
 placement, and F08 is C10 routed to GDS from a clean clone, not taken;
 F09B is B0 with both routed touch-ups, built by make in run F07's build
-folder on F07's A0. The
+folder on F07's A0; T01 to T04 balance the clock tree's tails on run
+F07's routed databases, T01 and T02 in the routed touch-up, T03 in the
+routed repair, and T04 runs the touch-up's two rounds on T03's databases
+without a route. The
 sign-off command's figures for the same database are in each record.
 
 (2) first global route, before any repair, stopped there; after the tree the
@@ -80,3 +87,6 @@ run on it.
 
 (6) the flow's own routed figures; the sign-off command's run was stopped before it
 printed its figures, after its slack check had passed.
+
+(7) the routed touch-up's own estimate after its repairs, before its
+route; the sign-off command was not run on it.
