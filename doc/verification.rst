@@ -38,7 +38,8 @@ Runs
      - R1, R2, R3, S3
    * - ``test=backpressure``
      - shader-launch stalls of 8 in every 64 cycles at full rate (the rate must
-       stay 4 points a cycle), random stalls, all 16 tags in use
+       stay 4 points a cycle), random stalls, all 16 tags in use, and the
+       block filled to capacity with shader launch never ready
      - S2
    * - ``test=dones``
      - dones back to back, reversed and random, a done on the edge of beat 3,
@@ -77,11 +78,18 @@ Results
 -------
 
 With the current testbench (``signoff run signoff/bergelmir_wp.toml --only
-lock,design,bench,coverage -j 4``) all twelve runs pass, in 0.6 to 0.9 s of
+lock,design,bench,coverage -j 4``) all twelve runs pass, in 0.8 to 1.0 s of
 simulation. The workload run gives 4.000 points a cycle, 8.000 cycles a wave,
 a worst release latency of 3 cycles and a share rate of 0. The grid workload
 of the sharing run shares 45.7% of its points. Coverage is 100% of lines
 (676) and branches (255).
+
+Every run counts the patches taken at the west port less the records sent,
+fails when the count reaches 1024 and prints the largest count at its end.
+The backpressure run reaches 487 when it fills the block with shader launch
+never ready. That is 15 waves of 32 patches, the first patch of the
+sixteenth wave, and six patches waiting in the pipeline and the intake buffer.
+The other runs stay between 24 and 82.
 
 You run the mutant check once for each draw, adding ``--seed 2`` or
 ``--seed 3`` for the other two::
@@ -149,13 +157,18 @@ Surviving mutants
      - needs 2^26 waves, beyond a short run
    * - an index-list bank's write enable stuck at 1 (seed 3)
      - the extra write lands only in the word read in that cycle, which the
-       macro returns as it was before the edge. The word read for patch n is
-       next read for patch n + 1024, after that patch has rewritten it, and
-       little more than 512 patches (16 waves of 32) can lie between intake
-       and release. This
-       rests on reasoning and is not proved, because the sign-off proof does
-       not finish on the 256x128 macro and the testbench must not reach inside
-       the design to observe the bank
+       macro returns as it was before the edge. That word is read again
+       before intake rewrites it only if patch n + 1024 is taken before patch
+       n is released. The count of patches between intake and release rules
+       this out in every run (at most 487, against a limit of 1024). For other
+       traffic it rests on the interface specification, which allows at most
+       16 waves between opening and release (section Wave tags) and at most
+       32 patches a wave. A copy of the testbench with the limit set to 400
+       failed the backpressure run with "400 patches between intake and
+       release, the index list holds 400". With the mutant applied by hand to
+       a copy of the RTL, all twelve runs pass with the same largest counts.
+       The mutant stays a survivor because the sign-off proof does not finish
+       on the 256x128 macro
 
 Netlists
 --------

@@ -31,6 +31,12 @@ module bergelmir_wp_tb;
 
   localparam int REPORT_LIMIT = 8;
 
+  // The index list holds a patch in the word of its arrival number modulo 1024.
+  // A word can be read twice with no write between only if patch n + 1024 is
+  // taken before patch n is released, so every run fails at 1024 patches
+  // between intake and release.
+  localparam int INDEX_LIST_PATCHES = 1024;
+
   // A point leaves the window once this many patches have been placed after
   // it, so only the slot table can share it from then on. These loop bounds
   // are variables because Verilator unrolls loops with constant bounds, and
@@ -179,7 +185,7 @@ module bergelmir_wp_tb;
 
   // shared L2-side state
 
-  typedef enum { READY_ALWAYS, READY_PERIODIC, READY_RANDOM } ready_mode_t;
+  typedef enum { READY_ALWAYS, READY_PERIODIC, READY_RANDOM, READY_NEVER } ready_mode_t;
   typedef enum { DONE_IN_ORDER, DONE_ANY_ORDER, DONE_HOLD } done_mode_t;
 
   typedef struct {
@@ -239,6 +245,8 @@ module bergelmir_wp_tb;
   longint      patches_total = 0;
   longint      points_total = 0;
   longint      malformed_total = 0;
+  int          in_flight = 0;
+  int          in_flight_peak = 0;
 
   // north port
   int          beat_count = 0;
@@ -327,6 +335,7 @@ module bergelmir_wp_tb;
     patches_total = 0;
     points_total = 0;
     malformed_total = 0;
+    in_flight = 0;
     bad_dones_total = 0;
     flushes.delete();
     scripted_dones.delete();
@@ -682,6 +691,7 @@ module bergelmir_wp_tb;
         patches_total++;
         points_total += p.count;
         malformed_total += p.malformed;
+        in_flight++;
         offering = 0;
         last_take = cycle;
       end
@@ -764,6 +774,7 @@ module bergelmir_wp_tb;
         end
         last_record_edge = driven;
         if (release_queue.size() > 0) release_queue[0].records++;
+        in_flight--;
         check_record(s_ts_record);
       end else if (releasing) begin
         releasing = 0;
@@ -771,6 +782,12 @@ module bergelmir_wp_tb;
         wave_records_ended(release_queue[0].tag);
         void'(release_queue.pop_front());
       end
+
+      // patches between intake and release
+      if (in_flight >= INDEX_LIST_PATCHES && in_flight_peak < INDEX_LIST_PATCHES)
+        fail($sformatf("%0d patches between intake and release, the index list holds %0d", in_flight,
+                       INDEX_LIST_PATCHES));
+      if (in_flight > in_flight_peak) in_flight_peak = in_flight;
 
       // wave-dones
       if (wd_valid) begin
@@ -788,6 +805,7 @@ module bergelmir_wp_tb;
     case (ready_mode)
       READY_ALWAYS:   next_ready = 1;
       READY_PERIODIC: next_ready = ((cycle + 1) % 64) >= 8;
+      READY_NEVER:    next_ready = 0;
       default:        next_ready = chance(ready_percent);
     endcase
     sl_ready <= next_ready;
@@ -1798,6 +1816,23 @@ module bergelmir_wp_tb;
     wait_quiet();
     ahb_write(ADDR_PATCH_LIMIT, 32);
     ready_mode = READY_ALWAYS;
+    l2_cycles(80);
+
+    // One-point patches fill every wave to 32 patches. With the sixteenth tag open no next tag
+    // is free, so that wave keeps its first patch and the next one waits at allocation.
+    step("intake filled to capacity with shader launch never ready");
+    ready_mode = READY_NEVER;
+    for (int i = 0; i < 600; i++) send(distinct_patch(1));
+    while (ready_low_run < 200 && send_queue.size() > 0) @(posedge l2_clk);
+    l2_cycles(200);
+    $display("[%0d] intake stalled with %0d patches between intake and release, %0d waiting to be offered",
+             cycle, in_flight, send_queue.size());
+    if (ready_low_run < 200) fail("intake did not stall with shader launch never ready");
+    if (in_flight < 15 * 32 + 1)
+      fail($sformatf("%0d patches between intake and release at capacity, expected 15 waves of 32 and more", in_flight));
+    ready_mode = READY_ALWAYS;
+    wait_quiet();
+    step("shader launch ready again and every record arrived");
     check_counters("backpressure");
   endtask
 
@@ -2691,6 +2726,8 @@ module bergelmir_wp_tb;
     $display("bench: %0d patches recorded, %0d waves sent, %0d AHB transfers checked, worst release latency %0d",
              records_total, observed_waves.size(), ahb_transfers_checked, worst_latency);
     $display("bench: %0d wave openings had more than one configuration in reach", config_choices);
+    $display("bench: at most %0d patches between intake and release, the index list holds %0d", in_flight_peak,
+             INDEX_LIST_PATCHES);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;
