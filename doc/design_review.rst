@@ -96,12 +96,14 @@ First review
      - high
      - Macro clocks arrive 25 to 30 ps before the registers that drive
        them, and BUF-class cells fix the rest.
-     - open: routed and extracted (run F07's A0, which release 1.1 keeps,
-       hand-off interface report), the macro clocks arrive 3.8 to 32.1 ps
-       at SS and −3.4 to 21.0 ps at FF before the mean arrival at the
-       registers that drive them, not 25 to 30; the slot table's banks 2
-       and 3 lead by 4.4 and 3.8 ps at SS; hold at FF is met (+1.9 ps) with
-       hold buffers at 3.35% of cell area (``make check-hold``)
+     - open: routed and extracted (run F10's A0, release 1.1, hand-off
+       interface report), the macro clocks arrive 2.0 to 32.4 ps at SS and
+       −1.8 to 18.7 ps at FF before the mean arrival at the registers that
+       drive them, not 25 to 30; two macros lie in that range at SS (index
+       list bank 0 at 32.4 ps, lane map bank 1 at 25.1 ps), and the clock
+       balancing delayed the two earliest macro clocks, lane map bank 0 and
+       the wave buffer, to leads of 2.0 and 8.6 ps; hold at FF is met (+3.1 ps) with hold
+       buffers at 3.97% of cell area (``make check-hold``)
    * - R11
      - The first outline could not hold 48,000 cells at 54% utilization.
      - high

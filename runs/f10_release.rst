@@ -1,0 +1,139 @@
+Run F10: release 1.1 from a clean clone
+=======================================
+
+Release 1.1 is ``make signoff SIGNOFF_RECORD=1`` on a clean clone of commit
+``b83c546`` inside the workspace that holds the locked limits, with an empty
+``HOME`` and an empty build folder, on a machine of 15 cores and 47 GB. A0
+is run F10 and B0, built by the same command from A0's routed database, is
+run F10B. The ``--release`` runs followed on the same databases, and the
+hand-off views were written from them.
+
+An earlier clean-clone build of commit ``ee23e17``, whose flow scripts are
+those of ``b83c546``, had printed SIGNOFF PASS for A0 when its machine
+stopped during B0's build. None of its figures is used here.
+
+What is new against release 1.0
+-------------------------------
+
+- The routed repair balances the ``l2_clk`` tree's tails on run F10's
+  detailed route and extraction (``flow/clock_balance.tcl``, steps in
+  ``runs/f10_clock_balance.rst``): driver copies at the far loads of slow
+  tree nets, larger clock-pin buffers moved midway, and delay cells at the
+  early registers and macro clocks.
+- The routed touch-up then repairs hold, setup and transitions on the
+  extraction of that route and reads the tails again. A slow clock pin more
+  than 40 um from its driver gets a repeater midway.
+- A second touch-up round on the first one's route buffers the data nets
+  that the first round's cluster buffers leave over 150 ps, as B0 does.
+- B0's changes are routed among A0's wires (run F09's method).
+
+A0's build
+----------
+
+.. list-table:: A0's routed stages in run F10 (the stages' own reports)
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - detailed route (5 passes)
+     - 2 router violations, the M3 spacing at VSS via stacks of runs F06
+       and F07, cleared by the routes after it
+   * - routed repair
+     - 1,020 cells added, 380 resized, 2,708 nets changed; its clock
+       balance took the extracted skew from 115.2 ps to 98.4 ps with the
+       driver copies and to 75.4 ps with the delay cells; route of the
+       block 0 violations
+   * - routed touch-up
+     - 539 cells added; on its input extraction 86.9 ps of skew (8,301 of
+       8,311 sinks in the fullest 80 ps window); its route among the kept
+       wires stopped once on a pin without access point
+       (``u_core.u_window.g_slot[0].index[16]``) and ended clean on the
+       second try
+   * - second touch-up
+     - on its input extraction 69.6 ps of skew (236.0 to 305.6 ps), setup
+       +30.7 ps, hold +3.3 ps, 3 data pins over 150 ps; 10 cells added,
+       route clean at the first try
+   * - final database
+     - 2 hours 15 minutes after the start
+
+The first detailed route still ends on the two M3 spacing violations at
+VSS via stacks. Run F08 cleared them with ten passes, but that route also
+changed the nets whose timing the later stages read, and its touch-up then
+left 2 data pins over 150 ps and one clock pin at 60.5 ps, which the
+sign-off command fails. The first route therefore stays at five passes,
+and the routed repair's route of the whole block clears the two markers.
+No check reads the first route's database.
+
+A0's sign-off
+-------------
+
+The sign-off command printed ``SIGNOFF PASS bergelmir_wp: 28 passed`` with
+the locked limits compared, in 27 minutes on 4 jobs beside B0's build, and
+wrote A0's 18 figures to ``runs/signoff.csv``. Every own check passed
+(``runs/f10_signoff.txt``).
+
+.. list-table:: A0, runs F07 and F10
+   :header-rows: 1
+
+   * - figure
+     - run F07 (release 1.0)
+     - run F10
+   * - setup at SS (TT, FF)
+     - +34.8 ps (+176.4, +220.5)
+     - +30.6 ps (+176.7, +221.2)
+   * - hold at FF
+     - +1.9 ps
+     - +3.1 ps
+   * - shift mode, setup at SS and hold at FF
+     - +329.5 ps, +1.9 ps
+     - +350.0 ps, +3.1 ps
+   * - ``l2_clk`` skew and insertion at SS (``make check-clock``)
+     - 121.6, 334.7 ps
+     - 69.7, 306.1 ps
+   * - ``l2_clk`` port-register skew at SS (command's ``clocks``)
+     - not recorded
+     - 39.0 ps, at most 55.6 ps
+   * - clock-pin transition at TT, worst
+     - 55.4 ps
+     - 54.6 ps (``u_intake.read_slot``)
+   * - data-net transition at SS, worst
+     - 0 pins over 150 ps
+     - 0 pins over 150 ps, worst 129.6 ps
+   * - cell area; standard-cell instances
+     - 7,505 um2
+     - 7,556.1 um2; 50,152 (fill, decap and taps left out)
+   * - hold buffers; SLVT share
+     - 3.35%; 2.4%
+     - 3.97%; 2.7%
+   * - wire length
+     - 624,492 um
+     - 625,230 um
+   * - power; IR drop VSS, VDD
+     - 78.77 mW; 1.67%, 1.18%
+     - 78.82 mW; 1.67%, 1.18%
+   * - DRC markers of rules the command does not judge
+     - 87,935
+     - 87,876
+
+The hold-buffer share rose from 3.35% to 3.97% because the delay cells and
+the repairs that follow them add BUFx2 cells. The sign-off command's
+mutant check names survivors 8 (a counter's clock-gate enable) and 13 (the
+wave buffer's write enable), both listed in the verification notes.
+
+The flow's own routed report (``route_report``) reads 217.8 to 321.4 ps
+at SS, a spread of 103.6 ps. It takes the earliest sink with the
+constraints' early derate (0.95) and the latest with the late one (1.05).
+The clock check, whose figure the target is held to, takes each sink's
+latest arrival without derates.
+
+What stays open
+---------------
+
+- The tails are mended after the route, not at the tree stage, and the
+  late clock pins get buffers after routing. The aims of 65 ps at the tree
+  stage and 70 ps at global route are not met: the flow's own derated
+  figures read 102.5 ps after the tree and 139.3 ps at global route in run
+  F10.
+- The balancing rests on the detailed route's topology. A copy at the far
+  end of a long trunk branch moved with the route in run T03, and the
+  touch-up's repeater is the remedy that run F10 used.
