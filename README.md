@@ -15,65 +15,75 @@ map).
 
 ![Routed design](runs/routed.png)
 
-## Status: not signed off; release 1.1 not yet built from a clean clone
+## Status: release 1.1, A0 and B0 signed off
 
-**Neither revision is signed off.** The sign-off command passes A0 and B0
-(SIGNOFF PASS), but the specification signs a revision off only when every
-project check passes too, and one project target is missed in both: the
-`l2_clk` skew at SS, 121.6 ps in A0 (run F07) and 122.0 ps in B0, which
-keeps A0's tree (run F09), against 80 ps (project clock check). It stands
-in `signoff/pending` after four attempts. The fourth
-(`runs/f08_clock_tail.rst`) finds that only 16 of the 8,311 sinks lie
-outside the fullest 80 ps window, and that neither the tree stage nor the
-global route sees the leaf net that sets the late end; its one routed trial
-(run F08) read 120.3 ps and failed two of the command's checks, so A0
-keeps run F07's tree.
+**Both revisions are signed off.** In run F10, `make signoff
+SIGNOFF_RECORD=1` on a clean clone of commit `b83c546` inside the workspace
+that holds the locked limits, with an empty `HOME` and an empty build
+folder, exited 0 in 4 hours 13 minutes. The sign-off command printed
+SIGNOFF PASS for A0 (28 checks) and for B0 (29 checks), with the locked
+limits compared, every project check passed on both, and `signoff/pending`
+is empty. The `--release` runs on the same databases printed SIGNOFF PASS
+too, each with its record check comparing the figures that run F10 wrote
+to `runs/signoff.csv` (A0 29 checks, B0 30). Every figure below is from
+run F10 (B0 is run F10B, built by the same command from A0's routed
+database). The commits after it change no RTL, constraint or flow file: the testbench
+and the verification notes (`doc/verification.rst`, with the bench runs
+that they name), the pending list, the recorded figures and the documents.
 
-B0's data-net target is met: 0 pins over 100 ps at SS (run F09), where
-release 1.0 had 2 at 105.7 ps. B0 is now an ECO among A0's wires: its
-changes are routed alone, registers and clock gates keep their sizes, and a
-second routed touch-up mends the first one's new nets
+Release 1.0 missed the `l2_clk` skew target (121.6 ps against 80 ps in run
+F07). The routed repair now balances the tree's tails on the detailed
+route's extraction, and two routed touch-ups repair timing and transitions
+on the balanced tree (`runs/f10_clock_balance.rst`, `runs/f10_release.rst`).
+The skew is 69.7 ps in A0 and 70.1 ps in B0. B0 is an ECO among A0's
+wires: only its changed nets are routed, and no clock net is among them
 (`runs/f09_release.rst`).
 
-The figures come from two runs. A0 is run F07: `make signoff` on a clean
-clone of commit `10131ab`. Every A0 stage script but the layout picture's is still that commit's,
-and make rebuilt none of them for run F09. B0 is run F09: `make b0-gds`,
-the B0 sign-off and B0's own checks in run F07's build folder, with the
-scripts of commit `357ff0f`. The `make signoff` of release 1.1 on a clean
-clone (about 3 hours 10 minutes) has not been run to its end: it was started
-and stopped at A0's detailed route, for want of session time. So release
-1.1 is not made yet.
+What stays open, none of it a target of the specification:
+
+- The tails are mended after the detailed route, partly with buffers at
+  clock pins and delay cells, and not at the tree stage. The flow's own
+  derated estimate reads 102.5 ps of spread after the tree and 139.3 ps at
+  global route.
+- Review finding R10: the macro clocks lead the registers that drive them
+  by 2.0 to 32.4 ps at SS, not 25 to 30 ps (`doc/design_review.rst`).
+  Hold is met at FF.
+- The first detailed route ends on 2 M3 spacing violations at VSS via
+  stacks, which the routed repair's route of the whole block clears
+  (`runs/f10_release.rst`).
+- One mutant survivor (an index-list bank's write enable) is covered by a
+  bench assertion and reasoning, not by a proof (`doc/verification.rst`).
 
 | revision | whole sign-off run | `--release` run |
 |---|---|---|
-| A0 | run F07: SIGNOFF PASS, 27 checks (lock not applicable in that clone) | run F07: SIGNOFF PASS, 29 checks (`runs/f07_release_a0.txt`) |
-| B0 | run F09: SIGNOFF PASS, 29 checks, lock compared (`runs/f09_b0_signoff.txt`) | run F09: SIGNOFF PASS, 30 checks, record compared (`runs/f09_release_b0.txt`) |
+| A0 | run F10: SIGNOFF PASS, 28 checks, lock compared (`runs/f10_signoff.txt`) | run F10: SIGNOFF PASS, 29 checks, record compared (`runs/f10_release_a0.txt`) |
+| B0 | run F10B: SIGNOFF PASS, 29 checks, lock compared (`runs/f10_signoff.txt`) | run F10B: SIGNOFF PASS, 30 checks, record compared (`runs/f10_release_b0.txt`) |
 
-| target | limit | A0 (run F07, commit `10131ab`) | B0 (run F09, commit `357ff0f`) |
+| target | limit | A0 (run F10, commit `b83c546`) | B0 (run F10B, commit `b83c546`) |
 |---|---|---|---|
 | intake rate | 4 points a cycle | 4.000 (bench `test=workload`) | same RTL, 4.000 |
 | wave issue | 8 cycles a wave | 8.000 | same RTL, 8.000 |
 | wave-done to record | 5 cycles | 3 | same RTL, 3 |
 | coverage | 90% of lines and branches | 100%, 100% | same RTL, 100%, 100% |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | same RTL, same result |
-| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | +34.8 ps (TT +176.4, FF +220.5) | +32.8 ps (TT +176.2, FF +220.5) |
-| hold at FF | met; 5 ps uncertainty in A0, 10 ps in B0 | +1.9 ps | +2.0 ps |
-| shift mode | met | setup +329.5 ps at SS, hold +1.9 ps at FF | setup +330.7 ps, hold +2.0 ps |
-| data-net transition | 150 ps in A0, 100 ps in B0 | 0 pins over 150 ps at every corner | 0 pins over 100 ps at SS (`make b0-check-data-slew`) |
-| clock-pin transition at TT | 60 ps (the command's limit) | worst 55.4 ps | worst 55.4 ps |
-| clock insertion at SS | 350 ps | 334.7 ps (`make check-clock`) | 335.1 ps |
-| clock skew at SS | 80 ps | **121.6 ps, open** (`make check-clock`) | **122.0 ps, open** (A0's tree) |
+| L2 clock, setup at SS | 1.111 ns, 35 ps uncertainty | +30.6 ps (TT +176.7, FF +221.2) | +34.9 ps (TT +177.6, FF +222.5) |
+| hold at FF | met; 5 ps uncertainty in A0, 10 ps in B0 | +3.1 ps | +2.0 ps |
+| shift mode | met | setup +350.0 ps at SS, hold +3.1 ps at FF | setup +350.2 ps, hold +2.0 ps |
+| data-net transition | 150 ps in A0, 100 ps in B0 | 0 pins over 150 ps at every corner, worst 129.6 ps at SS | 0 pins over 100 ps at SS (`make b0-check-data-slew`) |
+| clock-pin transition at TT | 60 ps (the command's limit) | worst 54.6 ps | worst 55.1 ps |
+| clock insertion at SS | 350 ps | 306.1 ps (`make check-clock`) | 305.0 ps |
+| clock skew at SS | 80 ps | 69.7 ps over 8,311 sinks (`make check-clock`) | 70.1 ps |
 | static IR drop | 3% a rail (aim 2.5%) | 1.67% VSS, 1.18% VDD | 1.67% VSS, 1.18% VDD |
-| routing | clean, signal layers M2 to M7 | 0 router violations, 624,492 um of wire | 0 router violations, 624,492 um; 1,289 nets rerouted |
-| DRC, LVS | clean | the command's `drc` and `lvs` checks pass; 87,935 markers of rules that the command does not judge | the same checks pass; 88,382 such markers |
-| power | at 900 MHz on the workload | 78.77 mW | 78.97 mW |
+| routing | clean, signal layers M2 to M7 | 0 router violations, 625,229 um of wire | 0 router violations, 624,472 um; 1,496 nets rerouted |
+| DRC, LVS | clean | the command's `drc` and `lvs` checks pass; 87,876 markers of rules that the command does not judge | the same checks pass; 88,451 such markers |
+| power | at 900 MHz on the workload | 78.82 mW | 79.03 mW |
 | die area | at most 36,800 um2 (54% outline) | 36,782 um2, 241.32 x 152.42 um | the same outline (`frozen` check) |
-| utilization | 54% | 54.4% | the same outline, 7,562.9 um2 of cells against A0's 7,505 |
+| utilization | 54% | 54.5% | 54.7%, 7,623.4 um2 of cells against A0's 7,556.1 |
 | outline | 1.6:1, long edges north and south | 236.95 x 147.96 um core, 1.601 | the same |
-| hold buffers | under 8% of cell area | 3.35% (`make check-hold`) | 3.45% |
-| SLVT share | at most 28% of instances (aim 25%) | 2.4% (`make check-vt`) | 2.4% |
-| instances touched by B0 | at most 3% | | 584 of 54,482 (1.07%, `make b0-check-touched`) |
-| instances | about 48,000 planned | 37,763 synthesized, 49,111 routed standard cells without fill, taps and ties | 49,631 routed standard cells without fill, taps and ties |
+| hold buffers | under 8% of cell area | 3.97% (`make check-hold`) | 4.14% |
+| SLVT share | at most 28% of instances (aim 25%) | 2.7% (`make check-vt`) | 2.6% |
+| instances touched by B0 | at most 3% | | 699 of 55,164 (1.27%, `make b0-check-touched`); 625 added, 74 resized, 40 moved |
+| instances | about 48,000 planned | 37,763 synthesized, 49,793 routed standard cells without fill, taps and ties | 50,777 placed standard cells without fill and taps |
 | synthesized cells | at most 96,000 | 37,763 (`size` check) | the same netlist before the ECO |
 
 The specification plans about 48,000 instances. The cell ceiling of the
@@ -88,11 +98,12 @@ the clock tree (`runs/f02_clock_tree.rst`), routing
 repair (`runs/f03_routed_repair.rst`, `runs/f04_routed_repair.rst`), the
 routed touch-up (`runs/f05_touchup.rst`), B0's ECO (`runs/f05_b0.rst`),
 the rebuild from an empty folder (`runs/f06_rebuild.rst`), release 1.0
-(`runs/f07_release.rst`), the clock tree's tail (`runs/f08_clock_tail.rst`)
-and release 1.1 with B0 among A0's wires (`runs/f09_release.rst`). Short
-excerpts of the sign-off output and the hand-off reports of run F07 are in
-`runs/f07_*.txt`, and `runs/signoff.csv` holds the command's recorded
-figures of both revisions from run F07.
+(`runs/f07_release.rst`), the clock tree's tail (`runs/f08_clock_tail.rst`,
+`runs/f10_clock_balance.rst`), B0 among A0's wires
+(`runs/f09_release.rst`) and release 1.1 (`runs/f10_release.rst`). Short
+excerpts of the sign-off output and the hand-off reports of run F10 are in
+`runs/f10_*.txt`, and `runs/signoff.csv` holds the command's recorded
+figures of both revisions from run F10.
 
 ## Using the repository
 
@@ -118,17 +129,18 @@ of an own check passes only when its key is listed in `signoff/pending`, and
 `SIGNOFF_RECORD=1` renews `runs/signoff.csv`. Clone the repository inside
 the workspace that holds the locked limits: the sign-off command compares
 them only where it finds them, and printed `N/A lock` on run F07's A0 from
-a clone outside it. In run F07, on a machine of 15 cores and 47 GB, it
-took 2 hours 51 minutes (peak memory 28 GB, in a detailed route): A0's
-final database after 1 hour 36 minutes (synthesis to the power grid 1.5
-minutes, placement 8, the tree 4, global route with repair 8, the detailed
-route 25.5 on 12 threads, the routed repair with its route of the whole
-block 31.5, the routed touch-up with its route among the kept wires 18),
-A0's sign-off in 27 minutes on 4 jobs beside B0's build, and B0's sign-off
-and checks in 17 minutes. B0's build as it now is took 57 minutes in run
-F09, 51 of them in its three routes among A0's wires, and its sign-off 12
-minutes on 8 jobs. The
-stages have their own targets (`make flow-eco`, `make flow-touchup`, `make
+a clone outside it. In run F10, on a machine of 15 cores and 47 GB, it
+took 4 hours 13 minutes (peak memory not measured; run F07 peaked at 28 GB
+in a detailed route): A0's final database after 2 hours 15 minutes
+(synthesis to the power grid 1.5 minutes, placement 7, the tree 2.5, global
+route with repair 10, the detailed route 27.5 on 12 threads, the routed
+repair with its clock balancing and route of the whole block 35, the first
+routed touch-up with its route among the kept wires 35, the second 17),
+A0's sign-off in 27 minutes on 4 jobs and its own checks in 9 beside B0's
+build, B0's build in 1 hour 39 minutes (42 of them in its first touch-up's
+route, which stopped once on a pin without access point and was run again),
+and B0's sign-off and checks in 18 minutes on 8 jobs. The
+stages have their own targets (`make flow-eco`, `make flow-touchup`, `make flow-touchup2`, `make
 b0-gds`, `make b0-signoff`), and each is rebuilt only when the content of
 its inputs changes.
 
@@ -136,7 +148,7 @@ its inputs changes.
 handoff-b0` alone) writes the hand-off views of A0 and B0 into
 `build/handoff/A0` and `build/handoff/B0`, with their timing and interface
 reports and B0's cell-change list (`doc/integration.rst`, section Views).
-In run F07 each revision's views took 5 to 6 minutes on 2 or 3 jobs.
+In run F10 A0's views took 4 minutes on 3 jobs, beside B0's build.
 
 The sign-off command is `signoff`, which this project needs on the path; only
 its SIGNOFF PASS verdict signs a revision off.
