@@ -9,13 +9,12 @@ floorplan without moving anything around it. Behaviour at the ports and register
 given in the interface specification (*Bergelmir-WP interface*). This document
 gives what you need to place, power, clock and test the block.
 
-Neither revision is signed off yet: both miss the ``l2_clk`` skew target
-(see Open items). Every figure names the run that measured it. A0 is run
-F07, ``make signoff`` on a clean clone of commit ``10131ab``; a figure that
-names run F07 without a revision is A0's. B0 is run F09, B0's stages built
-by make on run F07's A0 with the scripts of commit ``357ff0f``, which route
-B0's changes among A0's wires. Every other number is a target or a design
-value.
+Both revisions are signed off in release 1.1. Every figure names the run
+that measured it. A0 is run F10, ``make signoff`` on a clean clone of commit
+``b83c546``, and B0 is run F10B, built by the same command from A0's routed
+database with its changes routed among A0's wires; a figure that names run
+F10 without a revision is A0's. The views come from those databases. Every
+other number is a target or a design value.
 
 Views
 -----
@@ -75,8 +74,9 @@ Clocks and latency
 are asynchronous. In scan shift both run at 100 MHz in phase. Vertex fetch,
 shader launch and the tessellator close their interfaces to the block against
 its ``l2_clk`` tree latency, so the tree is held to an insertion delay of
-350 ps and a skew of 80 ps at SS. B0 keeps A0's tree cells and connections,
-but its detailed route lays every wire again, the clock nets included, so
+350 ps and a skew of 80 ps at SS. B0 keeps A0's tree cells, connections and
+wires (its route lays only the nets that its ECO changes, and no clock net
+is among them), but its new cells change the coupling and loads nearby, so
 each revision's latency is measured on its own.
 
 .. list-table:: ``l2_clk`` latency at the block's sinks in ps, on the extracted wires with the
@@ -90,52 +90,54 @@ each revision's latency is measured on its own.
      - TT
      - FF
    * - A0, earliest of 8,296 registers
-     - 210.5
-     - 167.6
-     - 143.8
+     - 233.2
+     - 184.3
+     - 157.1
    * - A0, mean over the registers
-     - 263.8
-     - 208.0
-     - 177.6
+     - 263.2
+     - 207.3
+     - 176.7
    * - A0, latest register
-     - 328.1
-     - 265.9
-     - 236.0
+     - 302.5
+     - 241.9
+     - 208.8
    * - A0, 15 SRAM clock pins
-     - 225.2 to 263.5
-     - 177.7 to 211.3
-     - 151.3 to 184.4
+     - 235.7 to 262.5
+     - 188.6 to 210.3
+     - 161.5 to 181.6
    * - B0, earliest of 8,296 registers
-     - 210.4
-     - 167.5
-     - 143.7
+     - 231.3
+     - 183.3
+     - 156.0
    * - B0, mean over the registers
-     - 263.4
-     - 207.7
-     - 177.3
+     - 262.5
+     - 206.6
+     - 176.1
    * - B0, latest register
-     - 328.5
-     - 266.3
-     - 236.3
+     - 301.4
+     - 240.8
+     - 207.8
    * - B0, 15 SRAM clock pins
-     - 225.1 to 262.6
-     - 177.6 to 210.7
-     - 151.3 to 184.7
+     - 235.9 to 261.3
+     - 188.2 to 209.3
+     - 161.0 to 180.7
 
-A0's figures are from run F07 (whose figures equal run F06's), B0's from
-run F09. The project's clock check, which takes each sink's latest arrival
-without derates, reads A0's insertion as 334.7 ps and its skew as 121.6 ps
-at SS (run F07).
+A0's figures are from run F10, B0's from run F10B. The project's clock
+check, which takes each sink's latest arrival without derates, reads an
+insertion of 306.1 ps and a skew of 69.7 ps over 8,311 sinks at SS in A0,
+and 305.0 ps and 70.1 ps in B0.
 
 Take the mean arrival as the block's clock latency when you balance your tree
 to the ``l2_clk`` pin. The port budgets below count from it; the SDC names
 the register nearest that mean as its ``-reference_pin`` (in A0 at SS
-``u_core.l3_index[55]$_DFF_P_/CLK``). The SRAM clock pins are hung on the
-register tree so that each macro's clock arrives 25 to 30 ps before the
-registers that drive its inputs.
+``u_core.l3_mask[2]$_DFF_P_/CLK``). The SRAM clock pins are hung on the
+register tree and aimed to arrive 25 to 30 ps before the registers that
+drive their inputs. On the routed wires the leads are 2.0 to 32.4 ps at SS
+and −1.8 to 18.7 ps at FF in A0 (run F10, ``reports/interface_CORNER.txt``),
+and hold is met at every corner.
 
 ``cfg_clk`` has a tree of its own. Its mean latency over its 284 registers
-is 120.4 ps at SS (104.9 to 143.2 ps; A0, run F07). Its ports are budgeted on 4 ns, so its
+is 120.3 ps at SS (105.1 to 142.6 ps; A0, run F10). Its ports are budgeted on 4 ns, so its
 latency matters far less.
 
 Ports
@@ -200,7 +202,7 @@ the north and south edges, 2 um or more from the corners. Each group sits in
 a stretch of its edge next to the logic that uses it. The placed stretches
 below are the pins' centres, in um from the die's lower left corner (die
 241.32 x 152.42 um), as ``make handoff`` reads them (``reports/pins.txt``,
-run F07); B0 has A0's pins.
+run F10); B0 has A0's pins.
 
 .. list-table::
    :header-rows: 1
@@ -260,14 +262,14 @@ the drop has to be judged again on your map.
      - A0
      - B0
    * - total power, workload at 900 MHz (the sign-off command's power check)
-     - 78.77 mW (run F07)
-     - 78.97 mW (run F09)
+     - 78.82 mW (run F10)
+     - 79.03 mW (run F10B)
    * - static drop on ``VDD``, limit 3%
-     - 1.18% (run F07)
-     - 1.18% (run F09)
+     - 1.18% (run F10)
+     - 1.18% (run F10B)
    * - static drop on ``VSS``, limit 3%
-     - 1.67% (run F07)
-     - 1.67% (run F09)
+     - 1.67% (run F10)
+     - 1.67% (run F10B)
 
 The drop limit of 3% a rail is the block's share. The chip's own drop comes
 on top of it.
@@ -275,7 +277,7 @@ on top of it.
 Each SRAM macro is counted at its Liberty power plus a fixed power on top:
 1.4 mW for each of the four ``fakeram_256x128``, 0.9 mW for each of the four
 ``fakeregfile_128x64`` and 1.2 mW for each of the three ``fakeram7_64x256``,
-12.8 mW in all. The macros draw 51.3 mW of run F07's 78.77 mW.
+12.8 mW in all. The macros draw 51.3 mW of run F10's 78.82 mW.
 
 Resets
 ------
@@ -359,17 +361,17 @@ Revisions
      - 150 ps
      - 100 ps
    * - setup at SS, 35 ps uncertainty
-     - met, +34.8 ps (run F07)
-     - met, +32.8 ps (run F09)
+     - met, +30.6 ps (run F10)
+     - met, +34.9 ps (run F10B)
    * - hold at FF
-     - met, +1.9 ps (run F07)
-     - met, +2.0 ps with 10 ps of uncertainty (run F09)
+     - met, +3.1 ps (run F10)
+     - met, +2.0 ps with 10 ps of uncertainty (run F10B)
    * - data-net pins over the limit at SS
-     - 0 over 150 ps (run F07)
-     - 0 over 100 ps (run F09)
+     - 0 over 150 ps (run F10)
+     - 0 over 100 ps (run F10B)
    * - instances touched by the ECO, at most 3%
      -
-     - 584 of 54,482, 1.07% (run F09)
+     - 699 of 55,164, 1.27% (run F10B)
 
 B0 adds and resizes cells only. A0's other cells keep their places, the clock
 tree keeps its cells and connections, and no more than 3% of A0's instances
@@ -380,21 +382,18 @@ clock tree and logic.
 Open items
 ----------
 
-The sign-off command passes both revisions (SIGNOFF PASS: A0 in run F07,
-B0 in run F09), but neither is signed off, because the project's clock
-check misses its skew target in both. That miss stands in
-``signoff/pending`` with its figure and cause, and the runs are recorded
-under ``runs/``. Three points concern you at the boundary:
+The sign-off command passes both revisions (SIGNOFF PASS: A0 in run F10,
+B0 in run F10B), every project check passes, and ``signoff/pending`` is
+empty. Three points concern you at the boundary:
 
-* The ``l2_clk`` skew widens the spread around the mean latency that your
-  interfaces see. It is 121.6 ps at SS in A0 (run F07) and 122.0 ps in B0
-  (run F09, project clock check, each sink's latest arrival without derates) against
-  the 80 ps target; the register latencies in the table above span 117.6 ps
-  at SS in A0.
-* B0 keeps A0's clock tree, so any clock-pin transition or skew that misses
-  in A0 misses in B0 too, and the ECO cannot mend it.
+* The ``l2_clk`` skew is within its 80 ps target (69.7 ps at SS in A0,
+  70.1 ps in B0), but the tree's tails are balanced on the routed wires by
+  driver copies, clock-pin buffers and delay cells. The register latencies
+  in the table above span 69.3 ps at SS in A0 with the derates.
+* B0 keeps A0's clock tree and its wires, so any clock-pin transition or
+  skew that A0 has, B0 has too, and the ECO cannot mend it.
 * The sign-off command holds B0 to a transition limit of 150 ps on every net,
   because the timer cannot give clock and data nets different limits once
   the clocks are propagated. B0's 100 ps on data nets is the project's own
   check (``make b0-check-data-slew``), which leaves the clock nets out. No
-  data pin is over it (run F09).
+  data pin is over it (run F10B).

@@ -89,8 +89,8 @@ What the runs show
   whole-block route (322.5 ps, past the window). A copy at the far end of
   a long trunk branch is left to the route's topology. The touch-up's late
   pass therefore reads the groups again on the route and puts repeaters
-  midway on such branches. T04 showed that it finds that one pin. Its
-  routed effect is the release build's.
+  midway on such branches. T04 showed that it finds that one pin. In the
+  release build (run F10, ``f10_release.rst``) the routed skew is 69.7 ps.
 - Moving the balancing into the routed repair changed that repair's
   changes (1,020 cells added and 380 resized, against 742 and 380 in run F07). The
   touch-up's cluster buffers then left 3 data pins over 150 ps after their

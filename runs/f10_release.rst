@@ -126,6 +126,96 @@ constraints' early derate (0.95) and the latest with the late one (1.05).
 The clock check, whose figure the target is held to, takes each sink's
 latest arrival without derates.
 
+B0's build and sign-off
+-----------------------
+
+B0 was built by the same command from run F10's A0 beside A0's sign-off, in
+1 hour 39 minutes, with run F09's method: only the changed nets are routed
+among A0's wires.
+
+.. list-table:: B0's stages in run F10B (the stages' own reports)
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - ECO
+     - 538 cells added, 44 resized, 971 nets changed, 0 clock nets to
+       route; A0's clock tree of 1,047 nets and 1,135 cells held; its route
+       among A0's wires clean at the first try
+   * - first touch-up
+     - 81 cells added, 36 resized, 200 nets changed, 0 clock nets; its route
+       stopped once on a pin without access point
+       (``u_core.u_window.g_slot[10].index[71]``) and ended clean on the
+       second try, 42 minutes in all
+   * - second touch-up
+     - 6 cells added, 4 resized, 18 nets changed; route clean at the first
+       try
+
+B0's sign-off printed ``SIGNOFF PASS bergelmir_wp_b0: 29 passed`` with the
+locked limits compared, in 14 minutes on 8 jobs, and every own check
+passed. Its ``--release`` run printed SIGNOFF PASS with 30 checks, its
+record check comparing the figures that run F10 had written
+(``runs/f10_release_b0.txt``).
+
+.. list-table:: B0, runs F09 and F10B
+   :header-rows: 1
+
+   * - figure
+     - run F09 (on run F07's A0)
+     - run F10B
+   * - setup at SS (TT, FF)
+     - +32.8 ps (+176.2, +220.5); A0 +34.8 ps
+     - +34.9 ps (+177.6, +222.5); A0 +30.6 ps
+   * - hold at FF, 10 ps uncertainty
+     - +2.0 ps
+     - +2.0 ps
+   * - shift mode, setup at SS and hold at FF
+     - +330.7 ps, +2.0 ps
+     - +350.2 ps, +2.0 ps
+   * - data pins over 100 ps at SS (``make b0-check-data-slew``)
+     - 0
+     - 0
+   * - ``frozen``: added, resized, moved; nets rerouted
+     - 520, 64, 28; 1,289
+     - 625, 74, 40; 1,496
+   * - ``frozen``: clock tree
+     - 0 changes
+     - 0 changes
+   * - instances touched
+     - 584 of 54,482 (1.07%)
+     - 699 of 55,164 (1.27%)
+   * - ``l2_clk`` skew and insertion at SS (``make check-clock``)
+     - 122.0, 335.1 ps
+     - 70.1, 305.0 ps
+   * - clock-pin transition at TT, worst
+     - 55.4 ps
+     - 55.1 ps
+   * - power; IR drop VSS, VDD
+     - 78.97 mW; 1.67%, 1.18%
+     - 79.03 mW; 1.67%, 1.18%
+   * - hold buffers; SLVT share
+     - 3.45%; 2.4%
+     - 4.14%; 2.6%
+
+B0's setup is 4.3 ps better than A0's, on the same worst path of the
+allocation loop (``u_core.l2_index[76]`` to
+``u_core.u_allocator.l3_lane_old[14]``) after B0's repairs.
+
+The pending list of commit ``b83c546`` still held the ``l2_clk`` skew row.
+No check failed under it in either revision, and it was removed after the
+run, which leaves the list empty.
+
+Hand-off
+--------
+
+``make handoff-a0`` and ``make handoff-b0`` in the same clone wrote both
+revisions' views, one corner a session (``runs/f10_handoff_a0.txt``,
+``runs/f10_handoff_b0.txt``). A0's macro clocks lead the registers that
+drive them by 2.0 to 32.4 ps at SS and by −1.8 to 18.7 ps at FF, short of
+the 25 to 30 ps aimed at in review finding R10, with hold met at every
+corner. B0's change list holds 625 added instances, 34 resized and 40
+resized and moved.
+
 What stays open
 ---------------
 

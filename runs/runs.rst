@@ -50,6 +50,8 @@ T01   fill          236.95 x 147.96  +34.8 (7)   0         +5.0 (7)  0          
 T02   fill          236.95 x 147.96  +32.7       0         −5.2 (FF) 0          0     not run      f10_clock_balance
 T03   fill          236.95 x 147.96  +31.4       0         +3.3 (FF) 0          0     not run      f10_clock_balance
 T04   touch-up      236.95 x 147.96  +27.8 (7)   0         +5.0 (7)  not run    none  not run      f10_clock_balance
+F10   GDS           236.95 x 147.96  +30.6       0         +3.1 (FF) 0          0     7,556 um2    f10_release
+F10B  GDS           236.95 x 147.96  +34.9       0         +2.0 (3)  0          0     7,623 um2    f10_release
 ===== ============= ================ =========== ========= ========= ========== ===== ============ ======
 
 (1) one reset path to ``sl_valid``, a constraint fault since fixed; every other endpoint met setup.
@@ -72,7 +74,9 @@ F09B is B0 with both routed touch-ups, built by make in run F07's build
 folder on F07's A0; T01 to T04 balance the clock tree's tails on run
 F07's routed databases, T01 and T02 in the routed touch-up, T03 in the
 routed repair, and T04 runs the touch-up's two rounds on T03's databases
-without a route. The
+without a route. F10 is release 1.1, ``make signoff`` on a clean clone of
+commit ``b83c546``, with the clock balancing in the routed repair and two
+routed touch-ups, and F10B is B0 built by the same command on F10's A0. The
 sign-off command's figures for the same database are in each record.
 
 (2) first global route, before any repair, stopped there; after the tree the

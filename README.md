@@ -83,7 +83,7 @@ What stays open, none of it a target of the specification:
 | hold buffers | under 8% of cell area | 3.97% (`make check-hold`) | 4.14% |
 | SLVT share | at most 28% of instances (aim 25%) | 2.7% (`make check-vt`) | 2.6% |
 | instances touched by B0 | at most 3% | | 699 of 55,164 (1.27%, `make b0-check-touched`); 625 added, 74 resized, 40 moved |
-| instances | about 48,000 planned | 37,763 synthesized, 49,793 routed standard cells without fill, taps and ties | 50,777 placed standard cells without fill and taps |
+| instances | about 48,000 planned | 37,763 synthesized, 49,793 routed standard cells without fill, taps and ties | 50,418 routed standard cells without fill, taps and ties |
 | synthesized cells | at most 96,000 | 37,763 (`size` check) | the same netlist before the ECO |
 
 The specification plans about 48,000 instances. The cell ceiling of the
@@ -118,8 +118,8 @@ mutants, and beside it the flow through placement in its own build folder
 bench, size, placement and the locked goals on the placed database. CI places
 without timing-driven placement and without the transition repair after it,
 which take 20 minutes in the flow; `make signoff` runs both. On a clean
-clone of commit `fa1d007` beside the locked limits, with an empty `HOME`,
-`.ci/run` took 5 minutes 10 seconds on 15 cores (exit 0) while B0's
+clone of commit `8408568` beside the locked limits, with an empty `HOME`,
+`.ci/run` took 6 minutes 52 seconds on 15 cores (exit 0) while B0's
 release run and hand-off went on beside it.
 
 `make signoff` rebuilds every result from a clean checkout to GDS and runs the
