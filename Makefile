@@ -9,6 +9,7 @@ all: ci
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/g16.mk
 include scripts/checks.mk
 include eco/b0.mk
 include flow/handoff.mk
@@ -28,8 +29,10 @@ coverage:
 # repair after it, which take 20 of the flow's minutes to placement. make signoff runs both.
 CI_FLOW_BUILD := build/ci
 
+# The 16 Gb/s grade places beside A0 in a folder of its own, with the same settings, and gets the early
+# sign-off and the floorplan and scan check too.
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow FLOW_BUILD=$(CI_FLOW_BUILD) \
+	$(MAKE) --no-print-directory -j3 ci-function ci-flow g16-ci-flow FLOW_BUILD=$(CI_FLOW_BUILD) \
 		GLOBAL_PLACE_SCRIPT=flow/ci_place.tcl REPAIR_SCRIPT=flow/ci_repair.tcl
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only bench,size,placement,goals -D flow=$(CI_FLOW_BUILD) \
 		-D database=$(CI_FLOW_BUILD)/placed.odb --out $(SIGNOFF_OUT)/size
@@ -37,8 +40,9 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
-# Whole sign-off from a clean checkout: flow to GDS, the command and the own checks
-signoff: flow-final
+# Whole sign-off from a clean checkout: A0, B0 and the 16 Gb/s grade from RTL to GDS, the command
+# and the own checks
+signoff:
 	scripts/signoff_all.sh
 
 clean:

@@ -3,9 +3,16 @@
 # Times in ps, capacitance in fF
 
 # L2 clock
-create_clock -name l2_clk -period 1111 [get_ports l2_clk]
+# A configuration that reads this file from its own may set l2_period and l2_hold_uncertainty first.
+if {![info exists l2_period]} {
+    set l2_period 1111
+}
+if {![info exists l2_hold_uncertainty]} {
+    set l2_hold_uncertainty 5
+}
+create_clock -name l2_clk -period $l2_period [get_ports l2_clk]
 set_clock_uncertainty -setup 35 [get_clocks l2_clk]
-set_clock_uncertainty -hold 5 [get_clocks l2_clk]
+set_clock_uncertainty -hold $l2_hold_uncertainty [get_clocks l2_clk]
 
 # Configuration clock
 create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
@@ -77,10 +84,11 @@ set_output_delay {*}$cfg_outside -max 1800 $ahb_outputs
 set_output_delay {*}$cfg_outside -min 0 $ahb_outputs
 
 # South: scan data
-# The chains carry no functional data, so their ports take half an L2 period here.
-set_input_delay {*}$l2_outside -max 555 [get_ports {scan_in[*]}]
+# The chains carry no functional data, so their ports take half an L2 period here (555 ps in A0).
+set scan_budget [expr {$l2_period / 2}]
+set_input_delay {*}$l2_outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$l2_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$l2_outside -max 555 [get_ports {scan_out[*]}]
+set_output_delay {*}$l2_outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$l2_outside -min 0 [get_ports {scan_out[*]}]
 
 # South: L2 reset

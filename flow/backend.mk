@@ -37,7 +37,7 @@ $(FLOW_KEYS)/detail_route.key: $(FLOW_BUILD)/global_route.odb flow/detail_route.
 	$(call flow_key,$^,detail_route $(DETAIL_ROUTE_PASSES))
 
 $(FLOW_BUILD)/route.odb: $(FLOW_KEYS)/detail_route.key
-	$(call flow_stage,detail_route)
+	$(call flow_stage,detail_route,$(ROUTE_LOCK))
 	@grep "^route:" $(FLOW_LOGS)/detail_route.log
 
 # Extract a routed database in a session that writes no database
@@ -70,7 +70,7 @@ $(FLOW_KEYS)/eco_route.key: $(FLOW_BUILD)/eco_placed.odb flow/eco_route.tcl flow
 	$(call flow_key,$^,eco_route $(ECO_ROUTE_PASSES))
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_KEYS)/eco_route.key
-	$(call flow_stage,eco_route)
+	$(call flow_stage,eco_route,$(ROUTE_LOCK))
 	@grep "^eco_route:" $(FLOW_LOGS)/eco_route.log
 
 # Extracted wires of the routed repair's route, for the touch-up
@@ -102,7 +102,7 @@ define kept_route
 		echo "kept_route: $(3) to $(4), try $$try"; \
 		if FLOW_BUILD=$(1) ROUTE_INPUT=$(3) ROUTE_OUTPUT=$(4) ROUTE_RETRY_PINS=$(1)/$(4)_retry_pins.txt \
 			ROUTE_RETRY_NETS=$(1)/$(4)_retry_nets.txt $(5) \
-			$(OPENROAD) flow/kept_route.tcl > $(2)/$(4)_route.log 2>&1; then routed=1; break; fi; \
+			$(ROUTE_LOCK) $(OPENROAD) flow/kept_route.tcl > $(2)/$(4)_route.log 2>&1; then routed=1; break; fi; \
 		cp $(2)/$(4)_route.log $(2)/$(4)_route_try$$try.log; \
 		pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2)/$(4)_route.log | head -1); \
 		net=$$(sed -n 's/.*DRT-0218\] Guide is not connected to design for net \(.*\)$$/\1/p' $(2)/$(4)_route.log | head -1); \

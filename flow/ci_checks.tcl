@@ -7,10 +7,10 @@ set failures {}
 # Read the placed design with the mode's constraints
 # A constraint that names nothing stops the SDC with an error.
 if {[catch {read_stage placed $mode} message]} {
-    puts "FAIL sdc: $mode.sdc: $message"
+    puts "FAIL sdc: [mode_sdc $mode]: $message"
     exit 1
 }
-puts "sdc: $mode.sdc read, every name found"
+puts "sdc: [mode_sdc $mode] read, every name found"
 
 # Look for unconstrained endpoints and unclocked registers
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift every gated

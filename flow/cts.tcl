@@ -6,7 +6,7 @@ read_corner_views slow fast
 read_db $build/scan_stitch.odb
 restrict_cells
 set_layer_parasitics
-read_sdc constraints/func.sdc
+read_sdc [mode_sdc func]
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
@@ -447,7 +447,7 @@ report_figures cts_tree {slow fast}
 # Count port budgets from the built tree
 # The SDC places port delays at the mean clock arrival once it knows the tree exists.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [mode_sdc func]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

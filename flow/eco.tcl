@@ -42,7 +42,7 @@ eco_read_spef $input_spef
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks as
 # it is read. Read after the wires, it picks the register that sign-off picks on this layout.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [mode_sdc func]
 report_figures eco_before {slow fast}
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.txt
 set before [eco_record_cells]

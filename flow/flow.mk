@@ -14,14 +14,21 @@ SCAN_CHAINS ?= 0
 DETAIL_ROUTE_PASSES ?= 5
 # The routed repair and B0 route only their changed nets; their router stops once clean.
 ECO_ROUTE_PASSES ?= 10
+# A configuration's design description, constraints and synthesis period; A0's by default
+DESIGN ?= design.json
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+SYNTH_PERIOD_PS ?= 1111
+FLOW_SIGNOFF_CONFIG ?= signoff/bergelmir_wp.toml
 GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
 REPAIR_SCRIPT ?= flow/repair.tcl
 SIGNAL_LAYERS = M1-M7
 SUPPLY_LAYERS = M8-M9
 
-RTL_FILES := $(shell jq -r '.files[]' design.json)
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN))
 
 export FLOW_BUILD CORE_WIDTH CORE_HEIGHT PLACE_DENSITY SCAN_EXCLUDE SCAN_CHAINS SIGNAL_LAYERS SUPPLY_LAYERS DETAIL_ROUTE_PASSES ECO_ROUTE_PASSES
+export FUNC_SDC SHIFT_SDC SYNTH_PERIOD_PS
 
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 YOSYS = yosys -c
@@ -36,17 +43,24 @@ define flow_key
 endef
 
 # Run one OpenROAD stage with its log
+# $(2), where given, goes before the command, as ROUTE_LOCK does for a detailed route.
 define flow_stage
 	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
 	@echo "flow: $(1)"
-	@$(OPENROAD) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -40 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }
+	@$(2) $(OPENROAD) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -40 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }
 endef
 
-FLOW_COMMON = flow/platform.tcl constraints/func.sdc
+# Hold detailed routes to one at a time
+# A detailed route of the block takes twelve threads and up to 28 GB, so where A0, B0 and the grade
+# build side by side, each waits for the lock before it routes.
+ROUTE_LOCK_FILE ?= build/route.lock
+ROUTE_LOCK = flock $(ROUTE_LOCK_FILE)
+
+FLOW_COMMON = flow/platform.tcl $(FUNC_SDC)
 
 # Synthesis
-$(FLOW_KEYS)/synth.key: design.json $(RTL_FILES) flow/synth.tcl FORCE
-	$(call flow_key,$^,synth)
+$(FLOW_KEYS)/synth.key: $(DESIGN) $(RTL_FILES) flow/synth.tcl FORCE
+	$(call flow_key,$^,synth $(SYNTH_PERIOD_PS))
 
 $(FLOW_BUILD)/synth.v: $(FLOW_KEYS)/synth.key
 	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
@@ -184,7 +198,7 @@ ci-flow: $(FLOW_BUILD)/placed.odb
 	grep -hE "^(sdc|timing|macros|supplies|ci checks|FAIL)" $(FLOW_LOGS)/ci_checks_func.log $(FLOW_LOGS)/ci_checks_shift.log | head -40; \
 	exit $$status
 	@echo "flow: signoff --early"
-	@signoff run signoff/bergelmir_wp.toml -j $(FLOW_THREADS) -D flow=$(FLOW_BUILD) --early $(FLOW_BUILD)/placed.odb --out $(FLOW_BUILD)/early
+	@signoff run $(FLOW_SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D flow=$(FLOW_BUILD) --early $(FLOW_BUILD)/placed.odb --out $(FLOW_BUILD)/early
 	@FLOOR_DB=$(FLOW_BUILD)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 .PHONY: flow-synth flow-floorplan flow-place flow-report flow-image flow-congestion check-floorplan check-floorplan-bad check-ci-bad ci-flow FORCE

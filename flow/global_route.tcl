@@ -7,7 +7,7 @@ read_db $build/cts.odb
 restrict_cells
 set_layer_parasitics
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [mode_sdc func]
 unset_case_analysis [get_ports scan_en]
 set reports $build/reports
 

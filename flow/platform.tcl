@@ -44,6 +44,16 @@ proc set_layer_parasitics {} {
     source $platform/setRC.tcl
 }
 
+# Give the constraints of a mode
+# A configuration names its own in FUNC_SDC and SHIFT_SDC; A0's are the default.
+proc mode_sdc {{mode func}} {
+    set name [string toupper $mode]_SDC
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return constraints/$mode.sdc
+}
+
 # Read a checkpoint and its constraints
 proc read_stage {name {mode func}} {
     global build
@@ -51,7 +61,7 @@ proc read_stage {name {mode func}} {
     read_db $build/$name.odb
     restrict_cells
     set_layer_parasitics
-    read_sdc constraints/$mode.sdc
+    read_sdc [mode_sdc $mode]
 }
 
 # Write a checkpoint

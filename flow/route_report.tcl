@@ -8,7 +8,7 @@ read_db $build/final.odb
 restrict_cells
 set_layer_parasitics
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [mode_sdc func]
 set reports $build/reports
 
 # Extract the routed parasitics

@@ -47,7 +47,7 @@ dfflibmap -liberty $flop_lib {*}$dont_use
 opt
 
 # Map logic for delay
-# ABC sees every output loaded by four BUFx2 inputs.
+# ABC maps for the configuration's L2 period and sees every output loaded by four BUFx2 inputs.
 set constraints $build/abc.constr
 set file [open $constraints w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
@@ -58,7 +58,7 @@ foreach lib $cell_libs {
     lappend liberty_args -liberty $lib
 }
 setundef -zero
-abc -D 1111 {*}$liberty_args {*}$dont_use -constr $constraints
+abc -D $::env(SYNTH_PERIOD_PS) {*}$liberty_args {*}$dont_use -constr $constraints
 
 # Clean up the netlist
 # Each constant pin gets its own tie cell, so that no constant net spans the core.

@@ -38,7 +38,7 @@ puts "touchup: [name_nets_apart] nets renamed apart from instances"
 set input_spef $build/${stage}_input.spef
 eco_read_spef $input_spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [mode_sdc func]
 report_figures ${stage}_before {slow fast}
 eco_report_state touchup start $summary 150
 set time_scale [expr {[sta::unit_scale time] / 1e-12}]

@@ -141,9 +141,41 @@ foreach entry [lrange $data_pins 0 4] {
     puts [format "  %-60s %6.1f ps" [lindex $entry 1] [lindex $entry 0]]
 }
 
+# Find the worst data-net transition
+# The violator list holds only the pins over the bound, so every other pin and port is read too. A pin
+# without a slew (unconnected) is counted apart, and the worst must not fall below a listed violator.
+set time_scale [expr {[sta::unit_scale time] / 1e-12}]
+set worst 0.0
+set worst_pin ""
+set read_pins 0
+set unknown 0
+foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
+    set name [get_full_name $pin]
+    if {[dict exists $clock_pins [string map {\\ {}} $name]]} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew > 1e6} {
+        incr unknown
+        continue
+    }
+    incr read_pins
+    set slew [expr {$slew * $time_scale}]
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+    }
+}
+puts [format "  worst data-net transition %.1f ps at %s, of %d pins and ports read (%d without a slew)" \
+    $worst $worst_pin $read_pins $unknown]
+set listed_worst [expr {[llength $data_pins] ? [lindex $data_pins 0 0] : 0.0}]
+check_result data_slew [expr {$read_pins > 0 && $worst + 0.05 >= $listed_worst}] \
+    [format "worst data-net transition read from %d pins and ports (%.1f ps, the worst violator %.1f ps)" \
+        $read_pins $worst $listed_worst]
+
 # Judge the data nets
 set over [count_over $data_pins $limit]
-set worst [expr {[llength $data_pins] ? [lindex $data_pins 0 0] : 0.0}]
 check_result data_slew [expr {$over == 0}] \
-    [format "%d data-net pins over %.0f ps at SS (worst %.1f ps), clock nets left out" $over $limit $worst]
+    [format "%d data-net pins over %.0f ps at SS (worst %.1f ps at %s), clock nets left out" \
+        $over $limit $worst $worst_pin]
 check_finish check-data-slew

@@ -5,6 +5,7 @@ CHECK_DB ?= build/flow/final.odb
 CHECK_NETLIST ?= build/flow/final.v
 CHECK_SYNTH ?= build/flow/synth.v
 CHECK_SDC ?= constraints/func.sdc
+DESIGN ?= design.json
 SCAN_CHAIN_FILE ?= build/flow/scan_chains.txt
 CLOCK_SPEF ?=
 MACRO_MODELS = macros/fakeram_256x128.sv macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv
@@ -55,7 +56,7 @@ check-scan:
 
 # Known control outputs after reset
 check-xprop:
-	$(call run_check,check-xprop,python3 scripts/check_xprop.py --netlist $(CHECK_SYNTH) --design design.json \
+	$(call run_check,check-xprop,python3 scripts/check_xprop.py --netlist $(CHECK_SYNTH) --design $(DESIGN) \
 		--build $(CHECKS_BUILD)/xprop --macros $(MACRO_MODELS))
 
 # Clock insertion and skew after extraction

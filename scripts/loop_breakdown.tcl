@@ -498,7 +498,7 @@ if {$stage eq "placed"} {
     restrict_cells
     set_layer_parasitics
     set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
+    read_sdc [mode_sdc func]
 }
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

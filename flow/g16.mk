@@ -1,0 +1,54 @@
+# Bergelmir-WP 16 Gb/s grade: the frozen RTL implemented again for l2_clk at 1.000 GHz
+# Included after flow/flow.mk and flow/backend.mk. The grade runs A0's stage scripts and rules in
+# its own build folder, with its own design description, constraints and synthesis period; its
+# macros, floorplan, outline, pins, chains and power grid come from the same scripts as A0's.
+
+G16_BUILD ?= build/g16
+G16_SETTINGS = FLOW_BUILD=$(G16_BUILD) DESIGN=design_16g.json FUNC_SDC=constraints/g16_func.sdc \
+	SHIFT_SDC=constraints/g16_shift.sdc SYNTH_PERIOD_PS=1000
+G16_STAGES = synth floorplan place report image congestion scan-stitch cts global-route detail-route \
+	eco eco-route touchup touchup-route touchup2 fill gds route-report routed-image final
+
+# Each stage target of the grade is A0's in the grade's folder, for example make g16-gds
+$(addprefix g16-,$(G16_STAGES)):
+	@$(MAKE) --no-print-directory flow-$(patsubst g16-%,%,$@) $(G16_SETTINGS)
+
+.PHONY: $(addprefix g16-,$(G16_STAGES))
+
+# Project checks on the grade
+# A0's checks run on the grade's database, netlist, chains and constraints, and so does the data-net
+# transition check at 100 ps at SS (review finding R14). The bad inputs are made from the grade's
+# placed database, as A0's are from A0's.
+G16_CHECKS_BUILD ?= build/checks_g16
+G16_CHECK_SETTINGS = CHECKS_BUILD=$(G16_CHECKS_BUILD) CHECK_DB=$(G16_BUILD)/final.odb \
+	CHECK_NETLIST=$(G16_BUILD)/final.v CHECK_SYNTH=$(G16_BUILD)/synth.v CHECK_SDC=constraints/g16_func.sdc \
+	SCAN_CHAIN_FILE=$(G16_BUILD)/scan_chains.txt BAD_BASE_DB=$(G16_BUILD)/placed.odb \
+	TREELESS_DB=$(G16_BUILD)/placed.odb DESIGN=design_16g.json DATA_SLEW_LIMIT=100
+G16_CHECKS = $(CHECKS) check-data-slew
+
+# One check on the grade, as g16-check-vt for check-vt
+g16-check-%:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$* $(G16_CHECK_SETTINGS)
+
+g16-checks:
+	@failed=""; \
+	for check in $(G16_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) g16-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "g16-checks: FAIL ($${failed# })"; exit 1; fi; \
+	echo "g16-checks: PASS"
+
+# Sign-off of the grade
+# SIGNOFF_RECORD=1 renews the grade's rows of the run record.
+G16_SIGNOFF_CONFIG = signoff/bergelmir_wp_16g.toml
+g16-signoff: g16-gds
+	signoff run $(G16_SIGNOFF_CONFIG) -D flow=$(G16_BUILD) -D database=$(G16_BUILD)/final.odb -j 4 \
+		--out $(SIGNOFF_OUT)/g16 $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
+
+# CI part of the grade: placement in its own folder, the early sign-off and the floorplan and scan check
+G16_CI_BUILD := build/ci_g16
+g16-ci-flow:
+	@$(MAKE) --no-print-directory ci-flow $(G16_SETTINGS) FLOW_BUILD=$(G16_CI_BUILD) \
+		GLOBAL_PLACE_SCRIPT=flow/ci_place.tcl REPAIR_SCRIPT=flow/ci_repair.tcl FLOW_SIGNOFF_CONFIG=$(G16_SIGNOFF_CONFIG)
+
+.PHONY: g16-checks g16-signoff g16-ci-flow
