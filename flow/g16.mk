@@ -52,3 +52,11 @@ g16-ci-flow:
 		GLOBAL_PLACE_SCRIPT=flow/ci_place.tcl REPAIR_SCRIPT=flow/ci_repair.tcl FLOW_SIGNOFF_CONFIG=$(G16_SIGNOFF_CONFIG)
 
 .PHONY: g16-checks g16-signoff g16-ci-flow
+
+# Named-path reports of the grade's stages: the loop, the slot tables, the ports, sl_ready to the
+# wave buffer, and the SLVT share, as make g16-paths-global_route
+g16-paths-%:
+	@FLOW_BUILD=$(G16_BUILD) FUNC_SDC=constraints/g16_func.sdc PATH_STAGE=$* \
+		$(OPENROAD) scripts/path_report.tcl > $(G16_BUILD)/logs/paths_$*.log 2>&1 \
+		|| { tail -20 $(G16_BUILD)/logs/paths_$*.log; echo "paths: $* failed"; exit 1; }
+	@cat $(G16_BUILD)/reports/paths_$*.txt
