@@ -83,7 +83,7 @@ $(FLOW_BUILD)/touchup_input.spef: $(FLOW_KEYS)/touchup_spef.key
 # Routed touch-up: a local second round, up to its legalized changes and their global routes
 $(FLOW_KEYS)/touchup.key: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/touchup_input.spef flow/touchup.tcl \
 		flow/touchup_common.tcl flow/clock_balance.tcl flow/eco_common.tcl flow/finish.tcl $(BACKEND_COMMON) FORCE
-	$(call flow_key,$^,touchup)
+	$(call flow_key,$^,touchup $(TOUCHUP_SLEW_BOUND))
 
 $(FLOW_BUILD)/touchup_placed.odb: $(FLOW_KEYS)/touchup.key
 	$(call flow_stage,touchup)
@@ -135,7 +135,7 @@ $(FLOW_BUILD)/touchup2_input.spef: $(FLOW_KEYS)/touchup2_spef.key
 # Second routed touch-up, on the first one's route, and its detailed route among the kept wires
 $(FLOW_KEYS)/touchup2.key: $(FLOW_BUILD)/touchup.odb $(FLOW_BUILD)/touchup2_input.spef flow/touchup.tcl \
 		flow/touchup_common.tcl flow/clock_balance.tcl flow/eco_common.tcl flow/finish.tcl $(BACKEND_COMMON) FORCE
-	$(call flow_key,$^,touchup2)
+	$(call flow_key,$^,touchup2 $(TOUCHUP_SLEW_BOUND))
 
 $(FLOW_BUILD)/touchup2_placed.odb: $(FLOW_KEYS)/touchup2.key
 	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports

@@ -14,6 +14,8 @@ SCAN_CHAINS ?= 0
 DETAIL_ROUTE_PASSES ?= 5
 # The routed repair and B0 route only their changed nets; their router stops once clean.
 ECO_ROUTE_PASSES ?= 10
+# Data-net bound of the routed touch-ups' load-cluster buffers, in ps at SS
+TOUCHUP_SLEW_BOUND ?= 130
 # A configuration's design description, constraints and synthesis period; A0's by default
 DESIGN ?= design.json
 FUNC_SDC ?= constraints/func.sdc
@@ -28,7 +30,7 @@ SUPPLY_LAYERS = M8-M9
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN))
 
 export FLOW_BUILD CORE_WIDTH CORE_HEIGHT PLACE_DENSITY SCAN_EXCLUDE SCAN_CHAINS SIGNAL_LAYERS SUPPLY_LAYERS DETAIL_ROUTE_PASSES ECO_ROUTE_PASSES
-export FUNC_SDC SHIFT_SDC SYNTH_PERIOD_PS
+export FUNC_SDC SHIFT_SDC SYNTH_PERIOD_PS TOUCHUP_SLEW_BOUND
 
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 YOSYS = yosys -c

@@ -1,11 +1,13 @@
 # Bergelmir-WP 16 Gb/s grade: the frozen RTL implemented again for l2_clk at 1.000 GHz
 # Included after flow/flow.mk and flow/backend.mk. The grade runs A0's stage scripts and rules in
-# its own build folder, with its own design description, constraints and synthesis period; its
-# macros, floorplan, outline, pins, chains and power grid come from the same scripts as A0's.
+# its own build folder, with its own design description, constraints and synthesis period, and its
+# routed touch-ups buffer data nets over 95 ps, since its data nets are held to 100 ps (review
+# finding R14); its macros, floorplan, outline, pins, chains and power grid come from the same
+# scripts as A0's.
 
 G16_BUILD ?= build/g16
 G16_SETTINGS = FLOW_BUILD=$(G16_BUILD) DESIGN=design_16g.json FUNC_SDC=constraints/g16_func.sdc \
-	SHIFT_SDC=constraints/g16_shift.sdc SYNTH_PERIOD_PS=1000
+	SHIFT_SDC=constraints/g16_shift.sdc SYNTH_PERIOD_PS=1000 TOUCHUP_SLEW_BOUND=95
 G16_STAGES = synth floorplan place report image congestion scan-stitch cts global-route detail-route \
 	eco eco-route touchup touchup-route touchup2 fill gds route-report routed-image final
 
@@ -60,3 +62,15 @@ g16-paths-%:
 		$(OPENROAD) scripts/path_report.tcl > $(G16_BUILD)/logs/paths_$*.log 2>&1 \
 		|| { tail -20 $(G16_BUILD)/logs/paths_$*.log; echo "paths: $* failed"; exit 1; }
 	@cat $(G16_BUILD)/reports/paths_$*.txt
+
+# The grade's extracted wires, for its hand-off views
+$(G16_BUILD)/keys/final_spef.key: $(G16_BUILD)/final.odb eco/extract.tcl flow/platform.tcl FORCE
+	@mkdir -p $(G16_BUILD)/keys
+	$(call flow_key,$^,final_spef)
+
+$(G16_BUILD)/final.spef: $(G16_BUILD)/keys/final_spef.key
+	@mkdir -p $(G16_BUILD)/logs
+	@echo "g16: final_spef"
+	@EXTRACT_DB=$(G16_BUILD)/final.odb EXTRACT_SPEF=$@ FLOW_BUILD=$(G16_BUILD) $(OPENROAD) eco/extract.tcl \
+		> $(G16_BUILD)/logs/final_spef.log 2>&1 \
+		|| { tail -20 $(G16_BUILD)/logs/final_spef.log; echo "g16: final_spef failed"; exit 1; }

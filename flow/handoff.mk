@@ -1,5 +1,6 @@
-# Bergelmir-WP hand-off views of A0 and B0
-# Included after eco/b0.mk, whose extractions it uses. A0 is the database that B0 starts from.
+# Bergelmir-WP hand-off views of A0, B0 and the 16 Gb/s grade
+# Included after eco/b0.mk and flow/g16.mk, whose extractions it uses. A0 is the database that B0
+# starts from.
 
 HANDOFF_BUILD ?= build/handoff
 HANDOFF_KEYS = $(HANDOFF_BUILD)/keys
@@ -76,6 +77,7 @@ endef
 
 $(eval $(call handoff_revision,A0,$(B0_START),$(B0_BUILD)/a0.spef,constraints/func.sdc,constraints/shift.sdc))
 $(eval $(call handoff_revision,B0,$(B0_BUILD),$(B0_BUILD)/final.spef,constraints/b0_func.sdc,constraints/b0_shift.sdc))
+$(eval $(call handoff_revision,G16,$(G16_BUILD),$(G16_BUILD)/final.spef,constraints/g16_func.sdc,constraints/g16_shift.sdc))
 
 # The ECO's cell changes
 # The list is delivered whatever its share. The touched-instance check judges the share.
@@ -86,11 +88,12 @@ $(HANDOFF_BUILD)/B0/changes.tsv: $(B0_START)/final.def $(B0_BUILD)/final.def eco
 	@test -s $@ || { cat $(HANDOFF_LOGS)/changes.log; echo "handoff: no change list written"; exit 1; }
 	@grep -E "touched:" $(HANDOFF_LOGS)/changes.log
 
-handoff: handoff-a0 handoff-b0
-	@echo "handoff: views of A0 in $(HANDOFF_BUILD)/A0 and of B0 in $(HANDOFF_BUILD)/B0"
+handoff: handoff-a0 handoff-b0 handoff-16g
+	@echo "handoff: views of A0 in $(HANDOFF_BUILD)/A0, of B0 in $(HANDOFF_BUILD)/B0 and of the grade in $(HANDOFF_BUILD)/G16"
 
 # One revision's views alone
 handoff-a0: $(A0_HANDOFF_FILES)
 handoff-b0: $(B0_HANDOFF_FILES) $(HANDOFF_BUILD)/B0/changes.tsv
+handoff-16g: $(G16_HANDOFF_FILES)
 
-.PHONY: handoff handoff-a0 handoff-b0
+.PHONY: handoff handoff-a0 handoff-b0 handoff-16g

@@ -56,9 +56,11 @@ set before_nets [eco_record_nets]
 eco_start_route
 
 # Buffer the load clusters of slow data nets (flow/touchup_common.tcl)
-# Nets with a pin over 130 ps at SS, with loads clustered within 25 um, and a repeater midway to a
-# cluster more than 40 um away.
-lassign [buffer_load_clusters 130.0 25.0 40.0 $tree_nets touchup_cluster] clustered cluster_buffers
+# Nets with a pin over TOUCHUP_SLEW_BOUND at SS (130 ps in A0, 95 ps where a configuration holds its
+# data nets to 100 ps), with loads clustered within 25 um, and a repeater midway to a cluster more
+# than 40 um away.
+set cluster_bound [expr {[info exists ::env(TOUCHUP_SLEW_BOUND)] ? $::env(TOUCHUP_SLEW_BOUND) : 130.0}]
+lassign [buffer_load_clusters $cluster_bound 25.0 40.0 $tree_nets touchup_cluster] clustered cluster_buffers
 puts "touchup: $clustered slow data nets, $cluster_buffers cluster buffers"
 eco_estimate_changes $input_spef
 
