@@ -6,14 +6,14 @@
 # scripts as A0's.
 
 G16_BUILD ?= build/g16
-G16_SETTINGS = FLOW_BUILD=$(G16_BUILD) DESIGN=design_16g.json FUNC_SDC=constraints/g16_func.sdc \
+G16_FLOW_SETTINGS = FLOW_BUILD=$(G16_BUILD) DESIGN=design_16g.json FUNC_SDC=constraints/g16_func.sdc \
 	SHIFT_SDC=constraints/g16_shift.sdc SYNTH_PERIOD_PS=1000 TOUCHUP_SLEW_BOUND=95
 G16_STAGES = synth floorplan place report image congestion scan-stitch cts global-route detail-route \
 	eco eco-route touchup touchup-route touchup2 fill gds route-report routed-image final
 
 # Each stage target of the grade is A0's in the grade's folder, for example make g16-gds
 $(addprefix g16-,$(G16_STAGES)):
-	@$(MAKE) --no-print-directory flow-$(patsubst g16-%,%,$@) $(G16_SETTINGS)
+	@$(MAKE) --no-print-directory flow-$(patsubst g16-%,%,$@) $(G16_FLOW_SETTINGS)
 
 .PHONY: $(addprefix g16-,$(G16_STAGES))
 
@@ -50,7 +50,7 @@ g16-signoff: g16-gds
 # CI part of the grade: placement in its own folder, the early sign-off and the floorplan and scan check
 G16_CI_BUILD := build/ci_g16
 g16-ci-flow:
-	@$(MAKE) --no-print-directory ci-flow $(G16_SETTINGS) FLOW_BUILD=$(G16_CI_BUILD) \
+	@$(MAKE) --no-print-directory ci-flow $(G16_FLOW_SETTINGS) FLOW_BUILD=$(G16_CI_BUILD) \
 		GLOBAL_PLACE_SCRIPT=flow/ci_place.tcl REPAIR_SCRIPT=flow/ci_repair.tcl FLOW_SIGNOFF_CONFIG=$(G16_SIGNOFF_CONFIG)
 
 .PHONY: g16-checks g16-signoff g16-ci-flow
