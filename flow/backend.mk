@@ -18,7 +18,7 @@ $(FLOW_BUILD)/scan_stitch.odb: $(FLOW_KEYS)/scan_stitch.key
 
 # Clock tree and repair
 $(FLOW_KEYS)/cts.key: $(FLOW_BUILD)/scan_stitch.odb flow/cts.tcl $(BACKEND_COMMON) FORCE
-	$(call flow_key,$^,cts)
+	$(call flow_key,$^,cts $(CTS_HOLD_MARGIN))
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_KEYS)/cts.key
 	$(call flow_stage,cts)
@@ -26,7 +26,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_KEYS)/cts.key
 
 # Global route
 $(FLOW_KEYS)/global_route.key: $(FLOW_BUILD)/cts.odb flow/global_route.tcl $(BACKEND_COMMON) FORCE
-	$(call flow_key,$^,global_route)
+	$(call flow_key,$^,global_route $(GR_HOLD_MARGIN))
 
 $(FLOW_BUILD)/global_route.odb: $(FLOW_KEYS)/global_route.key
 	$(call flow_stage,global_route)
@@ -59,7 +59,7 @@ $(FLOW_BUILD)/eco_input.spef: $(FLOW_KEYS)/eco_spef.key
 # Repair on the routed database, up to its legalized changes and their global routes
 $(FLOW_KEYS)/eco.key: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco_input.spef flow/eco.tcl flow/eco_common.tcl \
 		flow/touchup_common.tcl flow/clock_balance.tcl flow/finish.tcl $(BACKEND_COMMON) FORCE
-	$(call flow_key,$^,eco)
+	$(call flow_key,$^,eco $(ECO_HOLD_MARGIN))
 
 $(FLOW_BUILD)/eco_placed.odb: $(FLOW_KEYS)/eco.key
 	$(call flow_stage,eco)
@@ -83,7 +83,7 @@ $(FLOW_BUILD)/touchup_input.spef: $(FLOW_KEYS)/touchup_spef.key
 # Routed touch-up: a local second round, up to its legalized changes and their global routes
 $(FLOW_KEYS)/touchup.key: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/touchup_input.spef flow/touchup.tcl \
 		flow/touchup_common.tcl flow/clock_balance.tcl flow/eco_common.tcl flow/finish.tcl $(BACKEND_COMMON) FORCE
-	$(call flow_key,$^,touchup $(TOUCHUP_SLEW_BOUND))
+	$(call flow_key,$^,touchup $(TOUCHUP_SLEW_BOUND) $(ECO_HOLD_MARGIN))
 
 $(FLOW_BUILD)/touchup_placed.odb: $(FLOW_KEYS)/touchup.key
 	$(call flow_stage,touchup)
@@ -135,7 +135,7 @@ $(FLOW_BUILD)/touchup2_input.spef: $(FLOW_KEYS)/touchup2_spef.key
 # Second routed touch-up, on the first one's route, and its detailed route among the kept wires
 $(FLOW_KEYS)/touchup2.key: $(FLOW_BUILD)/touchup.odb $(FLOW_BUILD)/touchup2_input.spef flow/touchup.tcl \
 		flow/touchup_common.tcl flow/clock_balance.tcl flow/eco_common.tcl flow/finish.tcl $(BACKEND_COMMON) FORCE
-	$(call flow_key,$^,touchup2 $(TOUCHUP_SLEW_BOUND))
+	$(call flow_key,$^,touchup2 $(TOUCHUP_SLEW_BOUND) $(ECO_HOLD_MARGIN))
 
 $(FLOW_BUILD)/touchup2_placed.odb: $(FLOW_KEYS)/touchup2.key
 	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports

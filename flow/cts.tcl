@@ -468,10 +468,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_last_gasp
 
 # Repair hold with LVT buffers
-# The margin covers the later revision's 10 ps hold uncertainty. HB delay cells stay barred, since
-# they exceed 100 ps of transition into a macro pin.
+# The margin covers the later revision's 10 ps hold uncertainty: A0's 7 ps over its SDC's 5 ps
+# repairs to 12 ps, and a configuration whose SDC carries the 10 ps takes 2 (CTS_HOLD_MARGIN). HB
+# delay cells stay barred, since they exceed 100 ps of transition into a macro pin.
 restrict_cells
-repair_timing -hold -hold_margin 7 -allow_setup_violations
+repair_timing -hold -hold_margin [flow_setting CTS_HOLD_MARGIN 7] -allow_setup_violations
 
 # Legalize
 detailed_placement

@@ -171,8 +171,9 @@ set_input_delay -15 -min -add_delay {*}[at_mean_arrival l2_clk] [get_ports {scan
 
 # Repair hold at FF
 # The 5 ps margin on the SDC's 5 ps uncertainty covers the routing of the new buffers and leaves
-# B0, with 10 ps of uncertainty, few endpoints to mend.
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+# B0, with 10 ps of uncertainty, few endpoints to mend. A configuration whose SDC carries the 10 ps
+# takes 2 ps (ECO_HOLD_MARGIN), as B0's own repair does.
+repair_timing -hold -hold_margin [flow_setting ECO_HOLD_MARGIN 5] -allow_setup_violations
 eco_report_state eco repaired $summary 100
 set_max_transition 150 [current_design]
 

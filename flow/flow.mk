@@ -16,6 +16,10 @@ DETAIL_ROUTE_PASSES ?= 5
 ECO_ROUTE_PASSES ?= 10
 # Data-net bound of the routed touch-ups' load-cluster buffers, in ps at SS
 TOUCHUP_SLEW_BOUND ?= 130
+# Hold margins over the SDC's uncertainty at the tree, the global route and the routed repairs, in ps
+CTS_HOLD_MARGIN ?= 7
+GR_HOLD_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
 # A configuration's design description, constraints and synthesis period; A0's by default
 DESIGN ?= design.json
 FUNC_SDC ?= constraints/func.sdc
@@ -30,7 +34,7 @@ SUPPLY_LAYERS = M8-M9
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN))
 
 export FLOW_BUILD CORE_WIDTH CORE_HEIGHT PLACE_DENSITY SCAN_EXCLUDE SCAN_CHAINS SIGNAL_LAYERS SUPPLY_LAYERS DETAIL_ROUTE_PASSES ECO_ROUTE_PASSES
-export FUNC_SDC SHIFT_SDC SYNTH_PERIOD_PS TOUCHUP_SLEW_BOUND
+export FUNC_SDC SHIFT_SDC SYNTH_PERIOD_PS TOUCHUP_SLEW_BOUND CTS_HOLD_MARGIN GR_HOLD_MARGIN ECO_HOLD_MARGIN
 
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 YOSYS = yosys -c

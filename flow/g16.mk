@@ -2,12 +2,16 @@
 # Included after flow/flow.mk and flow/backend.mk. The grade runs A0's stage scripts and rules in
 # its own build folder, with its own design description, constraints and synthesis period, and its
 # routed touch-ups buffer data nets over 95 ps, since its data nets are held to 100 ps (review
-# finding R14); its macros, floorplan, outline, pins, chains and power grid come from the same
-# scripts as A0's.
+# finding R14). Its SDC carries the 10 ps of hold uncertainty that A0's hold margins stand in for,
+# so its margins are 5 ps lower at the tree and the global route (the same hold targets, 12 and
+# 15 ps) and 2 ps in the routed repairs, as in B0's own repair; run G01, with A0's margins on top of
+# the 10 ps, took 5.87% of the cell area in hold buffers at global route, against A0's 3.22%. Its
+# macros, floorplan, outline, pins, chains and power grid come from the same scripts as A0's.
 
 G16_BUILD ?= build/g16
 G16_FLOW_SETTINGS = FLOW_BUILD=$(G16_BUILD) DESIGN=design_16g.json FUNC_SDC=constraints/g16_func.sdc \
-	SHIFT_SDC=constraints/g16_shift.sdc SYNTH_PERIOD_PS=1000 TOUCHUP_SLEW_BOUND=95
+	SHIFT_SDC=constraints/g16_shift.sdc SYNTH_PERIOD_PS=1000 TOUCHUP_SLEW_BOUND=95 CTS_HOLD_MARGIN=2 \
+	GR_HOLD_MARGIN=5 ECO_HOLD_MARGIN=2
 G16_STAGES = synth floorplan place report image congestion scan-stitch cts global-route detail-route \
 	eco eco-route touchup touchup-route touchup2 fill gds route-report routed-image final
 

@@ -42,7 +42,8 @@ check_antennas -report_file $reports/global_route_antennas.rpt
 # The routed clock nets arrive later and spread wider than the placement estimate, which opens hold
 # misses between chain neighbours on different branches. The repairs are routed incrementally.
 # Setup keeps 35 ps and hold 10 ps in hand for what detailed routing adds, which was 38 ps of
-# setup and up to 15 ps of hold in run F01. Data-net transitions are repaired on the routed
+# setup and up to 15 ps of hold in run F01. Over A0's 5 ps of uncertainty that repairs hold to 15 ps;
+# a configuration whose SDC carries 10 ps takes 5 ps in hand (GR_HOLD_MARGIN) for the same 15. Data-net transitions are repaired on the routed
 # database, since repair_design here, under the incremental router, ran for over 25 minutes.
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -50,7 +51,7 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 repair_timing -setup -setup_margin 35 -repair_tns 100 -skip_last_gasp
 restrict_cells
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin [flow_setting GR_HOLD_MARGIN 10] -allow_setup_violations
 detailed_placement
 check_placement -verbose
 global_connect

@@ -123,7 +123,7 @@ if {$round == 1} {
 
 # Repair setup at SS and hold at FF on what changed
 # The cluster buffers add a stage to their loads, which the setup repair may take back where the
-# margin is small; hold keeps the routed repair's 5 ps margin.
+# margin is small; hold keeps the routed repair's margin (ECO_HOLD_MARGIN, 5 ps in A0).
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
@@ -131,7 +131,7 @@ puts "touchup: [swap_slow_paths 10 4 $tree_cells] more cells swapped to SLVT"
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
 restrict_cells
 set_input_delay -15 -min -add_delay {*}[at_mean_arrival l2_clk] [get_ports {scan_in[*]}]
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin [flow_setting ECO_HOLD_MARGIN 5] -allow_setup_violations
 eco_report_state touchup repaired $summary 150
 eco_report_state touchup repaired $summary 130
 set_max_transition 150 [current_design]
