@@ -1,5 +1,13 @@
 # Back-end views and figures
 
+# Give a flow setting from the environment, or its default, which is A0's value
+proc flow_setting {name default} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+
 # Read the cell and macro views of each named corner (slow SS, fast FF)
 # The SRAM views exist at the typical corner only, so both corners read them and the SDC derates them.
 proc read_corner_views {args} {

@@ -44,14 +44,6 @@ proc set_layer_parasitics {} {
     source $platform/setRC.tcl
 }
 
-# Give a flow setting from the environment, or its default, which is A0's value
-proc flow_setting {name default} {
-    if {[info exists ::env($name)]} {
-        return $::env($name)
-    }
-    return $default
-}
-
 # Give the constraints of a mode
 # A configuration names its own in FUNC_SDC and SHIFT_SDC; A0's are the default.
 proc mode_sdc {{mode func}} {
