@@ -167,3 +167,55 @@ Second review
        was chosen for few conflicts over those pitches. Conflicts never
        stall, and bank losers rely on the window.
      - ``test=sharing``: grid patches that conflict, share rate printed
+
+Review of the 16 Gb/s grade
+---------------------------
+
+The plan's section on the 16 Gb/s grade, its draft limits and the
+requirements were read again, and the budgets were worked through at
+1.000 ns. Each finding gives its failing case, severity, fix and the run
+that covers it. The runs are listed in ``runs/runs.rst`` under the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14
+     - The locked transition bar stays at 150 ps because it binds clock
+       nets too, and only B0 ran the project's 100 ps data-net check. A0's
+       flow leaves its worst data net at 129.6 ps at SS (run F10), which
+       the grade's sign-off would pass.
+     - high
+     - The data-net check at 100 ps at SS is one of the grade's own checks
+       (``make g16-check-data-slew``), and the grade's routed touch-ups
+       buffer data nets over 95 ps. The check now reports the worst data
+       net read from every pin, not only from the violators.
+     - the grade's data-net check on its routed database
+   * - R15
+     - The bench takes its period from the design description's first
+       clock, 1.111 ns, and the power check needs the workload at the
+       SDC's period, so power and IR could not pass at 1.000 ns.
+     - high
+     - The grade has its own design description (``design_16g.json``) with
+       ``l2_clk`` at 1.000 ns for both period and target, and the same bench
+       runs as A0's.
+     - the grade's bench, power and IR checks in its whole sign-off run
+   * - R16
+     - The scan ports' functional budget kept A0's 0.555 ns, 55.5% of the
+       new period.
+     - low
+     - ``constraints/func.sdc`` gives the scan ports half the L2 period,
+       555 ps in A0 and 500 ps in the grade, and the grade's sign-off file
+       times them at 0.500 ns.
+     - the grade's ``sdc`` check (CI's early run of the grade)
+   * - R17
+     - One scaled macro power was rounded down: 1.2 mW scaled by 1000/900
+       is 1.3333 mW.
+     - low
+     - 1.334 mW in the locked limits, rounded up like the others.
+     - the ``lock`` check in every configuration
