@@ -59,7 +59,7 @@ $(FLOW_BUILD)/eco_input.spef: $(FLOW_KEYS)/eco_spef.key
 # Repair on the routed database, up to its legalized changes and their global routes
 $(FLOW_KEYS)/eco.key: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco_input.spef flow/eco.tcl flow/eco_common.tcl \
 		flow/touchup_common.tcl flow/clock_balance.tcl flow/finish.tcl $(BACKEND_COMMON) FORCE
-	$(call flow_key,$^,eco $(ECO_HOLD_MARGIN))
+	$(call flow_key,$^,eco $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 
 $(FLOW_BUILD)/eco_placed.odb: $(FLOW_KEYS)/eco.key
 	$(call flow_stage,eco)

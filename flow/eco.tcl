@@ -158,9 +158,12 @@ repair_design -slew_margin 5
 set_max_transition 150 [current_design]
 
 # Repair setup at SS with SLVT allowed
+# The margin is ECO_SETUP_MARGIN, 10 ps in A0. The grade takes 5 ps: in run G02 this repair, on the one
+# loop endpoint between +8.9 and +10 ps, stopped at its first move with GRT-0703 (no routed segment
+# at a pin), and the routed touch-ups repair setup again with 10 ps on the next route.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin [flow_setting ECO_SETUP_MARGIN 10] -repair_tns 100 -skip_last_gasp
 restrict_cells
 
 # Give the scan inputs a hold margin of their own
