@@ -1,7 +1,9 @@
 Bergelmir-WP integration notes
 ==============================
 
-Bergelmir-WP is delivered as a hard block in two revisions. A0 is the base
+Bergelmir-WP is delivered as a hard block in two revisions at 900 MHz, with a
+third configuration for 1.000 GHz, the 16 Gb/s grade, in work (section The
+16 Gb/s grade). A0 is the base
 revision. B0 is an ECO on A0's routed database that tightens hold and data-net
 transitions for the reliability review. The two have the same outline, pins,
 pin order and clock-tree cells, so you can swap one for the other in the
@@ -378,6 +380,46 @@ tree keeps its cells and connections, and no more than 3% of A0's instances
 are touched. Sign-off
 compares B0 with A0's routed database for its ports, pins, pin order, outline,
 clock tree and logic.
+
+The 16 Gb/s grade
+-----------------
+
+The 16 Gb/s grade (``bergelmir_wp_16g``) is the same RTL implemented again
+for ``l2_clk`` at 1.000 GHz, for parts whose GDDR6 runs at 16 Gb/s. It has
+A0's outline, macro places, pins and pin order, scan chains and power grid,
+built by the same scripts, and its own placement, clock tree and
+routing, so it is a block of its own, not a variant of A0's layout. Its
+constraints are A0's with the L2 period at 1,000 ps, 10 ps of hold
+uncertainty on ``l2_clk`` in both modes, the port delays unchanged in ns
+and the scan ports' functional budget at 500 ps
+(``constraints/g16_func.sdc``, ``constraints/g16_shift.sdc``). Its data nets
+are held to 100 ps at SS, as B0's are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - A0
+     - 16 Gb/s grade
+   * - ``l2_clk`` period
+     - 1.111 ns
+     - 1.000 ns
+   * - hold uncertainty on ``l2_clk``
+     - 5 ps
+     - 10 ps
+   * - transition limit on data nets
+     - 150 ps
+     - 100 ps
+   * - SRAM powers for the drop (each)
+     - 1.4, 0.9, 1.2 mW
+     - 1.556, 1.000, 1.334 mW
+
+The grade is not signed off yet. Its clock latency at SS, TT and FF, its
+power at 1.000 GHz and its drop per rail come from its final database and
+sign-off, which run G02 (``runs/g02_grade.rst``) has not reached; they are
+given here once measured. ``make handoff-16g`` writes its views into
+``build/handoff/G16``.
 
 Open items
 ----------

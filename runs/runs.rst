@@ -94,3 +94,21 @@ printed its figures, after its slack check had passed.
 
 (7) the routed touch-up's own estimate after its repairs, before its
 route; the sign-off command was not run on it.
+
+The 16 Gb/s grade
+-----------------
+
+Times at SS with 5% derate and 35 ps setup uncertainty on 1.000 ns, hold at
+FF with 10 ps of hold uncertainty on ``l2_clk``; the flow's own figures.
+
+===== ================ ================ =========== ========= ========== ========== ===== ============ ========
+run   stage reached    core um          WNS ps      TNS ps    hold ps    overflow   DRC   cell area    record
+===== ================ ================ =========== ========= ========== ========== ===== ============ ========
+G01   routed repair    236.95 x 147.96  +5.2 (1)    0         −5.5 (1)   0          1     7,505 um2    g02_grade
+G02   routed repair    236.95 x 147.96  +4.7 (1)    0         −9.9 (1)   0          0     7,304 um2    g02_grade
+===== ================ ================ =========== ========= ========== ========== ===== ============ ========
+
+(1) on the detailed route's extraction, before the routed repair; the cell
+area is global route's. G01 takes A0's hold margins over the grade's 10 ps
+and was stopped after its routed repair; G02 takes the same hold targets as
+A0 and goes on.

@@ -15,7 +15,38 @@ map).
 
 ![Routed design](runs/routed.png)
 
-## Status: release 1.1, A0 and B0 signed off
+## Status
+
+| configuration | `l2_clk` | state |
+|---|---|---|
+| A0 | 900 MHz | signed off in release 1.1 (run F10, commit `b83c546`): SIGNOFF PASS, every own check passing |
+| B0, the ECO of A0 | 900 MHz | signed off in release 1.1 (run F10B, same commit): SIGNOFF PASS, every own check passing |
+| 16 Gb/s grade (`bergelmir_wp_16g`) | 1.000 GHz | **not signed off**: configured, placed, routed and in its routed repairs (run G02, `runs/g02_grade.rst`); no sign-off run yet |
+
+Release 1.2 is not declared. The grade's configuration is in place
+(`signoff/bergelmir_wp_16g.toml` with the locked
+`signoff/bergelmir_wp_16g.limits.toml`, `design_16g.json`,
+`constraints/g16_func.sdc`, `constraints/g16_shift.sdc`, `flow/g16.mk`), and
+CI places it and runs its early sign-off. Run G02 routed it clean with
+setup met on the flow's own figures so far (+33.4 ps at global route, +4.7
+ps on the detailed route's extraction before the routed repair, hold
+repaired to +2.0 ps at FF on the repair's estimate), but it has not reached
+its final database, so none of the grade's targets is signed off or
+checked yet. `make signoff` now builds the three configurations, and no
+clean-clone run of it with the grade has been made.
+
+The stage scripts that A0 and B0 share with the grade changed only by taking
+settings whose defaults are A0's values (the constraints' L2 period and hold
+uncertainty, the synthesis period, the hold and routed-repair margins, the
+touch-up's data-net bound). A0's and B0's constraints written by the timer
+are the same as before (`write_sdc` of the old and new files compared on the
+synthesized netlist), and A0 rebuilt with the changed scripts in this
+checkout through global route read the same figures as run F10 at the tree
+(102.5 ps of spread) and at global route (139.3 ps). A0 and B0 have not
+been rebuilt to GDS with these scripts yet, so release 1.1's figures below
+stand for the scripts of commit `b83c546`.
+
+## Release 1.1: A0 and B0
 
 **Both revisions are signed off.** In run F10, `make signoff
 SIGNOFF_RECORD=1` on a clean clone of commit `b83c546` inside the workspace
@@ -27,9 +58,11 @@ is empty. The `--release` runs on the same databases printed SIGNOFF PASS
 too, each with its record check comparing the figures that run F10 wrote
 to `runs/signoff.csv` (A0 29 checks, B0 30). Every figure below is from
 run F10 (B0 is run F10B, built by the same command from A0's routed
-database). The commits after it change no RTL, constraint or flow file: the testbench
-and the verification notes (`doc/verification.rst`, with the bench runs
-that they name), the pending list, the recorded figures and the documents.
+database). Up to commit `1f14065` the commits after it changed no RTL,
+constraint or flow file, only the testbench and the verification notes,
+the pending list, the recorded figures and the documents. The commits for
+the 16 Gb/s grade change no RTL, and change A0's constraints and stage
+scripts only by settings whose defaults are A0's values (see Status).
 
 Release 1.0 missed the `l2_clk` skew target (121.6 ps against 80 ps in run
 F07). The routed repair now balances the tree's tails on the detailed
@@ -115,47 +148,59 @@ It runs `signoff` on the lock, the design description, the bench, coverage and
 mutants, and beside it the flow through placement in its own build folder
 (`build/ci`) with its constraint, macro and supply checks, `signoff run
 --early` on the placed database and the floorplan and scan check, then the
-bench, size, placement and the locked goals on the placed database. CI places
-without timing-driven placement and without the transition repair after it,
-which take 20 minutes in the flow; `make signoff` runs both. On a clean
-clone of commit `8408568` beside the locked limits, with an empty `HOME`,
-`.ci/run` took 6 minutes 52 seconds on 15 cores (exit 0) while B0's
-release run and hand-off went on beside it.
+bench, size, placement and the locked goals on the placed database. The
+16 Gb/s grade is placed beside A0 in `build/ci_g16` with its own design
+description and constraints, and gets the same constraint checks, its own
+`signoff run --early` (`signoff/bergelmir_wp_16g.toml`) and the floorplan
+and scan check. CI places without timing-driven placement and without the
+transition repair after it, which take 20 minutes in the flow; `make
+signoff` runs both. On a clean clone of commit `d3a36dd` beside the locked
+limits, with an empty `HOME`, `.ci/run` took 16 minutes 43 seconds on 15
+cores (exit 0) while run G02's detailed route took twelve of the cores
+beside it; on a clean clone of commit `8408568`, before the grade, it took
+6 minutes 52 seconds.
 
-`make signoff` rebuilds every result from a clean checkout to GDS and runs the
-whole sign-off and the project's own checks on A0, then builds B0 from A0's
-routed database (`make b0-gds`, `eco/b0.mk`) and runs the same on it; a miss
-of an own check passes only when its key is listed in `signoff/pending`, and
+`make signoff` (`scripts/signoff_all.sh`) rebuilds every result from a clean
+checkout to GDS and runs the whole sign-off and the project's own checks on
+A0, B0 and the 16 Gb/s grade. The grade builds beside A0 from the start
+(`make g16-final`, `flow/g16.mk`), B0 from A0's routed database (`make
+b0-gds`, `eco/b0.mk`) beside A0's sign-off, and detailed routes take a lock
+(`flock`, `ROUTE_LOCK_FILE`) so that no two run at once. A miss of an own
+check passes only when its key is listed in `signoff/pending`, and
 `SIGNOFF_RECORD=1` renews `runs/signoff.csv`. Clone the repository inside
 the workspace that holds the locked limits: the sign-off command compares
 them only where it finds them, and printed `N/A lock` on run F07's A0 from
-a clone outside it. In run F10, on a machine of 15 cores and 47 GB, it
-took 4 hours 13 minutes (peak memory not measured; run F07 peaked at 28 GB
-in a detailed route): A0's final database after 2 hours 15 minutes
-(synthesis to the power grid 1.5 minutes, placement 7, the tree 2.5, global
-route with repair 10, the detailed route 27.5 on 12 threads, the routed
-repair with its clock balancing and route of the whole block 35, the first
-routed touch-up with its route among the kept wires 35, the second 17),
-A0's sign-off in 27 minutes on 4 jobs and its own checks in 9 beside B0's
-build, B0's build in 1 hour 39 minutes (42 of them in its first touch-up's
-route, which stopped once on a pin without access point and was run again),
-and B0's sign-off and checks in 18 minutes on 8 jobs. The
-stages have their own targets (`make flow-eco`, `make flow-touchup`, `make flow-touchup2`, `make
-b0-gds`, `make b0-signoff`), and each is rebuilt only when the content of
-its inputs changes.
+a clone outside it. In run F10, before the grade, on a machine of 15 cores
+and 47 GB, it took 4 hours 13 minutes for A0 and B0 (peak memory not
+measured; run F07 peaked at 28 GB in a detailed route): A0's final database
+after 2 hours 15 minutes (synthesis to the power grid 1.5 minutes,
+placement 7, the tree 2.5, global route with repair 10, the detailed route
+27.5 on 12 threads, the routed repair with its clock balancing and route of
+the whole block 35, the first routed touch-up with its route among the
+kept wires 35, the second 17), A0's sign-off in 27 minutes on 4 jobs and its
+own checks in 9 beside B0's build, B0's build in 1 hour 39 minutes (42 of
+them in its first touch-up's route, which stopped once on a pin without
+access point and was run again), and B0's sign-off and checks in 18 minutes
+on 8 jobs. No run of `make signoff` with the grade has been timed yet. The
+stages have their own targets (`make flow-eco`, `make flow-touchup`, `make
+flow-touchup2`, `make b0-gds`, `make b0-signoff`, and for the grade `make
+g16-place`, `make g16-global-route`, `make g16-gds`, `make g16-signoff`,
+`make g16-checks`, `make g16-paths-global_route`), and each is rebuilt only
+when the content of its inputs changes.
 
-`make handoff` (`flow/handoff.mk`, or `make handoff-a0` and `make
-handoff-b0` alone) writes the hand-off views of A0 and B0 into
-`build/handoff/A0` and `build/handoff/B0`, with their timing and interface
-reports and B0's cell-change list (`doc/integration.rst`, section Views).
-In run F10 A0's views took 4 minutes on 3 jobs, beside B0's build.
+`make handoff` (`flow/handoff.mk`, or `make handoff-a0`, `make handoff-b0`
+and `make handoff-16g` alone) writes the hand-off views of A0, B0 and the
+grade into `build/handoff/A0`, `build/handoff/B0` and `build/handoff/G16`,
+with their timing and interface reports, their Vt mix and hold-buffer area,
+and B0's cell-change list (`doc/integration.rst`, section Views). In run
+F10 A0's views took 4 minutes on 3 jobs, beside B0's build.
 
 The sign-off command is `signoff`, which this project needs on the path; only
 its SIGNOFF PASS verdict signs a revision off.
 
 The project needs these tools on the path: `signoff` (the project's sign-off
 command), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
-KLayout, `jq` and GNU make, and OpenROAD-flow-scripts' ASAP7 platform under
+KLayout, `jq`, `flock` (util-linux) and GNU make, and OpenROAD-flow-scripts' ASAP7 platform under
 `$FLOW_HOME`.
 
 | folder | holds |
@@ -164,11 +209,11 @@ KLayout, `jq` and GNU make, and OpenROAD-flow-scripts' ASAP7 platform under
 | `macros/` | behavioural models of the SRAM macros |
 | `model/` | the reference model |
 | `tb/` | the self-checking top-level testbench |
-| `constraints/` | SDC for the `func` and `shift` modes, and B0's over them |
-| `flow/` | Yosys and OpenROAD scripts, one a stage, and their make rules |
+| `constraints/` | SDC for the `func` and `shift` modes, and B0's and the grade's over them |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and their make rules (the grade's settings in `flow/g16.mk`) |
 | `eco/` | the B0 ECO stage on A0's routed database and its change list |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of A0, B0 and the grade, the locked limits and the open items |
 | `doc/` | plan, interface specification, design review |
 | `runs/` | run table, run records and layout pictures |
 | `tests/` | inputs that the project's checks are seen to fail on |
