@@ -104,7 +104,17 @@ starts from run G01's placement, which the change does not touch.
      - +4.7 ps before, +9.0 ps on its estimate after
      - −9.9 ps (132 endpoints) before, +2.0 ps after
      - 1,201 cells added, 384 resized, 3,137 nets changed; skew 67.2 ps
-       on its estimate after balancing
+       on its estimate after balancing; 7,448.9 um2, 3.74%, 3.0%
+   * - route of the whole block after the routed repair (61 minutes)
+     - 0 router violations
+     -
+     -
+   * - routed touch-up, on that route's extraction
+     - −107.0 ps (TNS −313.9 ps) before; +20.4 ps after 197 SLVT swaps
+     - −16.2 ps (473 endpoints) before, +2.0 ps after
+     - 116 pins over 150 ps before, 12 after (22 over 130 ps); 307 slow
+       data nets got 495 cluster buffers; 1,323 cells added in all;
+       7,567.2 um2, 4.47%, 3.4%; skew 88.2 ps in the balance window
 
 At global route, ``make g16-paths-global_route`` reads the named paths
 (``scripts/path_report.tcl``):
@@ -145,3 +155,31 @@ The routed repair's setup margin became a setting (``ECO_SETUP_MARGIN``,
 10 ps in A0), and the grade takes 5 ps there, since both touch-ups repair
 setup again with 10 ps on the next route's extraction. The second try
 passed.
+
+The routed repair judged its new nets on placement estimates (+9.0 ps),
+and the whole-block route that followed read −107.0 ps at SS on its
+extraction: the same gap as run F04 showed in A0, which the touch-up rounds
+exist for. The touch-up's threshold swaps alone took setup back to
++20.4 ps.
+
+Utilization with taps and macros, read from the stage databases (cells,
+taps and macros over the core, fill and decap left out): 53.84% at global
+route, 54.25% after the routed repair and 54.59% after the first touch-up,
+against the outline check's 55%.
+
+The data-net check (``scripts/check_data_slew.tcl``, which now reads the
+worst data net from every pin and port) ran on run G02's first detailed
+route with its extraction, before any routed repair: 2,820 data pins over
+100 ps and 590 over 150 ps, worst 308.3 ps at ``place14154/A`` of 164,346
+pins and ports read, and it failed as it must there.
+
+Where run G02 stands
+--------------------
+
+When this record was written, run G02's first touch-up was in its route
+among the kept wires; the second touch-up, fill, the GDS, the routed
+reports and the sign-off had not run. None of the grade's targets is
+signed off or checked on a final database. Still open for the grade: its
+whole and ``--release`` sign-off runs, its own checks (data nets at 100 ps
+among them), its routed loop breakdown (``scripts/loop_breakdown.tcl`` with
+``LOOP_RECORD``), its layout picture and hand-off, and release 1.2.

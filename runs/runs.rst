@@ -106,9 +106,13 @@ run   stage reached    core um          WNS ps      TNS ps    hold ps    overflo
 ===== ================ ================ =========== ========= ========== ========== ===== ============ ========
 G01   routed repair    236.95 x 147.96  +5.2 (1)    0         −5.5 (1)   0          1     7,505 um2    g02_grade
 G02   routed repair    236.95 x 147.96  +4.7 (1)    0         −9.9 (1)   0          0     7,304 um2    g02_grade
+G02t  touch-up         236.95 x 147.96  +20.4 (2)   0         +2.0 (2)   not run    0     7,567 um2    g02_grade
 ===== ================ ================ =========== ========= ========== ========== ===== ============ ========
 
 (1) on the detailed route's extraction, before the routed repair; the cell
 area is global route's. G01 takes A0's hold margins over the grade's 10 ps
 and was stopped after its routed repair; G02 takes the same hold targets as
 A0 and goes on.
+
+(2) the first routed touch-up's own estimate after its repairs, before its
+route among the kept wires; the cell area is that stage's.

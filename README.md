@@ -21,18 +21,21 @@ map).
 |---|---|---|
 | A0 | 900 MHz | signed off in release 1.1 (run F10, commit `b83c546`): SIGNOFF PASS, every own check passing |
 | B0, the ECO of A0 | 900 MHz | signed off in release 1.1 (run F10B, same commit): SIGNOFF PASS, every own check passing |
-| 16 Gb/s grade (`bergelmir_wp_16g`) | 1.000 GHz | **not signed off**: configured, placed, routed and in its routed repairs (run G02, `runs/g02_grade.rst`); no sign-off run yet |
+| 16 Gb/s grade (`bergelmir_wp_16g`) | 1.000 GHz | **not signed off**: configured, placed, routed clean and in its first routed touch-up (run G02, `runs/g02_grade.rst`); no sign-off run yet |
 
 Release 1.2 is not declared. The grade's configuration is in place
 (`signoff/bergelmir_wp_16g.toml` with the locked
 `signoff/bergelmir_wp_16g.limits.toml`, `design_16g.json`,
 `constraints/g16_func.sdc`, `constraints/g16_shift.sdc`, `flow/g16.mk`), and
-CI places it and runs its early sign-off. Run G02 routed it clean with
-setup met on the flow's own figures so far (+33.4 ps at global route, +4.7
-ps on the detailed route's extraction before the routed repair, hold
-repaired to +2.0 ps at FF on the repair's estimate), but it has not reached
-its final database, so none of the grade's targets is signed off or
-checked yet. `make signoff` now builds the three configurations, and no
+CI places it and runs its early sign-off. Run G02 routed it clean twice
+(the detailed route and the routed repair's route of the whole block, 0
+router violations each). On the flow's own figures at SS and FF: +33.4 ps
+of setup at global route with no overflow and 3.1% SLVT; +4.7 ps on the
+first detailed route's extraction; −107.0 ps on the routed repair's route,
+which the first touch-up's 197 SLVT swaps took to +20.4 ps on its estimate,
+with hold at +2.0 ps, 4.47% of the cell area in hold buffers, 3.4% SLVT and
+54.59% utilization. It has not reached its final database, so none of the
+grade's targets is signed off or checked yet. `make signoff` now builds the three configurations, and no
 clean-clone run of it with the grade has been made.
 
 The stage scripts that A0 and B0 share with the grade changed only by taking
