@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/backend.tcl
+source scripts/stage_reading.tcl
 set stage $::env(LOOP_STAGE)
 set scratch [expr {[info exists ::env(LOOP_SCRATCH)] ? $::env(LOOP_SCRATCH) : "build/loop"}]
 set run [expr {[info exists ::env(LOOP_RUN)] ? $::env(LOOP_RUN) : "F01"}]
@@ -517,13 +518,7 @@ switch $stage {
     }
     global_route {
         unset_case_analysis [get_ports scan_en]
-        set guided 0
-        foreach net [$block getNets] {
-            if {[llength [$net getGuides]] > 0} {
-                set guided 1
-                break
-            }
-        }
+        set guided [has_guides $block]
         # Route again with the stage's own layers when the database holds no guides
         if {!$guided} {
             puts "loop: no guides in the database, routing again"

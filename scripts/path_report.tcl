@@ -9,6 +9,7 @@
 
 source flow/platform.tcl
 source flow/backend.tcl
+source scripts/stage_reading.tcl
 set stage $::env(PATH_STAGE)
 if {[lsearch {placed cts global_route} $stage] < 0} {
     error "PATH_STAGE must be placed, cts or global_route, not $stage"
@@ -35,14 +36,7 @@ switch $stage {
         estimate_parasitics -placement
     }
     global_route {
-        set guided 0
-        foreach net [$block getNets] {
-            if {[llength [$net getGuides]] > 0} {
-                set guided 1
-                break
-            }
-        }
-        if {!$guided} {
+        if {![has_guides $block]} {
             error "$build/global_route.odb holds no routing guides"
         }
         estimate_parasitics -global_routing
@@ -95,20 +89,9 @@ set lines [list \
     [group_line "sl_ready to wave buffer" -from [get_ports sl_ready] \
         -to [get_pins -of_objects $wave_buffer -filter "lib_pin_name == ce_in || lib_pin_name == we_in"]]]
 
-# Count the SLVT share of all standard cells
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
-        continue
-    }
-    incr cells
-    if {[string match *_SL [$master getName]]} {
-        incr slvt
-    }
-}
-lappend lines [format "SLVT %d of %d standard cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+# Count the SLVT share of all standard cells (flow/backend.tcl)
+lassign [cell_figures] cells slvt_share
+lappend lines [format "SLVT %.1f%% of %d standard cells" $slvt_share $cells]
 
 set channel [open $build/reports/paths_$stage.txt w]
 foreach line $lines {
