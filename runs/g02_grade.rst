@@ -115,6 +115,17 @@ starts from run G01's placement, which the change does not touch.
      - 116 pins over 150 ps before, 12 after (22 over 130 ps); 307 slow
        data nets got 495 cluster buffers; 1,323 cells added in all;
        7,567.2 um2, 4.47%, 3.4%; skew 88.2 ps in the balance window
+   * - first touch-up's route among the kept wires
+     - 0 router violations
+     -
+     -
+   * - second touch-up, on that route's extraction
+     - −63.7 ps (TNS −497.8 ps) before; +20.2 ps after 221 SLVT swaps,
+       +21.8 ps after its repairs
+     - −0.3 ps (1 endpoint) before, +2.0 ps after
+     - 59 pins over 150 ps before, 8 after (21 over 130 ps); 170 slow data
+       nets got 194 cluster buffers, 216 cells added; skew 88.6 ps in the
+       balance window (8,299 of 8,311 sinks within 80 ps)
 
 At global route, ``make g16-paths-global_route`` reads the named paths
 (``scripts/path_report.tcl``):
@@ -173,12 +184,24 @@ route with its extraction, before any routed repair: 2,820 data pins over
 100 ps and 590 over 150 ps, worst 308.3 ps at ``place14154/A`` of 164,346
 pins and ports read, and it failed as it must there.
 
+Each touch-up's estimate reads setup met, and each route after it reads
+much worse on its extraction: −107.0 ps after the routed repair's route and
+−63.7 ps after the first touch-up's, with the threshold swaps taking each
+back to about +20 ps. The new nets are judged on placement estimates, and
+the cluster buffers' routed stubs are longer than those estimates. Whether
+the last route leaves setup met is not known yet. The clock's late tail
+does not close either: twelve registers of ``u_core.l2_index`` and
+``u_core.l2_count`` arrive at 324 to 326 ps, outside the fullest 80 ps
+window (238.0 to 318.0 ps), and the touch-up found no driver to copy for
+them. On the flow's own figure that is 88.6 ps of spread against the 80 ps
+target, and it is the next thing to mend.
+
 Where run G02 stands
 --------------------
 
-When this record was written, run G02's first touch-up was in its route
-among the kept wires; the second touch-up, fill, the GDS, the routed
-reports and the sign-off had not run. None of the grade's targets is
+When this record was written, run G02's second touch-up was in its route
+among the kept wires; fill, the GDS, the routed reports and the sign-off
+had not run. None of the grade's targets is
 signed off or checked on a final database. Still open for the grade: its
 whole and ``--release`` sign-off runs, its own checks (data nets at 100 ps
 among them), its routed loop breakdown (``scripts/loop_breakdown.tcl`` with

@@ -107,6 +107,7 @@ run   stage reached    core um          WNS ps      TNS ps    hold ps    overflo
 G01   routed repair    236.95 x 147.96  +5.2 (1)    0         −5.5 (1)   0          1     7,505 um2    g02_grade
 G02   routed repair    236.95 x 147.96  +4.7 (1)    0         −9.9 (1)   0          0     7,304 um2    g02_grade
 G02t  touch-up         236.95 x 147.96  +20.4 (2)   0         +2.0 (2)   not run    0     7,567 um2    g02_grade
+G02u  second touch-up  236.95 x 147.96  +21.8 (2)   0         +2.0 (2)   not run    0     not read     g02_grade
 ===== ================ ================ =========== ========= ========== ========== ===== ============ ========
 
 (1) on the detailed route's extraction, before the routed repair; the cell

@@ -21,7 +21,7 @@ map).
 |---|---|---|
 | A0 | 900 MHz | signed off in release 1.1 (run F10, commit `b83c546`): SIGNOFF PASS, every own check passing |
 | B0, the ECO of A0 | 900 MHz | signed off in release 1.1 (run F10B, same commit): SIGNOFF PASS, every own check passing |
-| 16 Gb/s grade (`bergelmir_wp_16g`) | 1.000 GHz | **not signed off**: configured, placed, routed clean and in its first routed touch-up (run G02, `runs/g02_grade.rst`); no sign-off run yet |
+| 16 Gb/s grade (`bergelmir_wp_16g`) | 1.000 GHz | **not signed off**: configured, placed, routed clean and in its second routed touch-up (run G02, `runs/g02_grade.rst`); no sign-off run yet |
 
 Release 1.2 is not declared. The grade's configuration is in place
 (`signoff/bergelmir_wp_16g.toml` with the locked
@@ -34,8 +34,12 @@ of setup at global route with no overflow and 3.1% SLVT; +4.7 ps on the
 first detailed route's extraction; −107.0 ps on the routed repair's route,
 which the first touch-up's 197 SLVT swaps took to +20.4 ps on its estimate,
 with hold at +2.0 ps, 4.47% of the cell area in hold buffers, 3.4% SLVT and
-54.59% utilization. It has not reached its final database, so none of the
-grade's targets is signed off or checked yet. `make signoff` now builds the three configurations, and no
+54.59% utilization. The first touch-up's route then read −63.7 ps on its
+extraction, and the second touch-up took it to +21.8 ps on its estimate;
+its route was running when these figures were written. Twelve late
+registers of the loop leave 88.6 ps of clock spread on the flow's figure,
+over the 80 ps target (`runs/g02_grade.rst`). The grade has not reached its
+final database, so none of its targets is signed off or checked yet. `make signoff` now builds the three configurations, and no
 clean-clone run of it with the grade has been made.
 
 The stage scripts that A0 and B0 share with the grade changed only by taking
