@@ -290,17 +290,18 @@ The two clock domains are reset apart.
 synchronizer, so the L2 logic leaves reset on the second rising ``l2_clk``
 edge after the pin rises. ``vf_ready``, ``sl_valid`` and ``ts_valid`` fall as
 soon as the pin falls, so no transfer completes while the L2 side is in reset.
-Everything in flight is dropped and the counters clear. The configuration
-registers keep their values. After the release, the L2 side takes a fresh copy
-of the configuration and then raises ``vf_ready``, within 24 ``l2_clk``
-cycles while ``cfg_clk`` runs.
+Everything in flight is dropped and the counters on the L2 side clear. The
+configuration registers keep their values. After the release, the L2 side
+takes a fresh copy of the configuration and then raises ``vf_ready``, within
+24 ``l2_clk`` cycles while ``cfg_clk`` runs.
 
 ``ahb_hresetn`` is asserted and released synchronously to ``cfg_clk``. It
 resets the configuration registers and the configuration side of the link, and
 from the first edge that samples it low the slave drives ``ahb_hreadyout`` 1
-and ``ahb_hresp`` 0. The first transfer after it rises is served normally. It
-is also synchronized into the L2 domain, where the L2 copy of the
-configuration takes the reset values.
+and ``ahb_hresp`` 0. The first transfer after it rises is served normally.
+``cfg_clk`` must run while ``ahb_hresetn`` is low. The L2 side takes the reset
+values once a rising edge of ``cfg_clk`` has sampled it low, so after power-up
+you must give ``cfg_clk`` at least one rising edge with ``ahb_hresetn`` low.
 
 Test
 ----

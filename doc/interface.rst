@@ -166,10 +166,13 @@ Wave tags
 ^^^^^^^^^
 
 A wave gets a 4-bit tag when it is opened. Tags are given in order 0, 1, ...,
-15, 0, and so on. A tag is free again after the last record of its wave has
-been sent. When a patch reaches the allocation stage and the next tag is not
-yet free, the patch waits there, and intake stops taking patches once its
-buffer is full. At most 16 waves are therefore between opening and release.
+15, 0, and so on, and the first wave after an L2 reset gets tag 0. A tag is
+free again after the last record of its wave has been sent. While all 16 tags
+are held (the open wave's included), every patch that reaches the allocation
+stage waits there, also one that would fit the open wave, and intake stops
+taking patches once its buffer is full. So while 15 closed waves hold their
+tags, the open wave takes no further patch until a tag is freed or a flush
+closes it. At most 16 waves are therefore between opening and release.
 
 Wave beats
 ----------
@@ -199,8 +202,7 @@ Wave-done and records
 Shader launch returns ``wd_valid`` with the tag of a finished wave. A wave-done
 may come in any cycle, and in any order among the outstanding waves. A
 wave-done whose tag is not outstanding is ignored and counts in BAD_DONES.
-Wave-dones taken while the L2 reset or its synchronizer tail is asserted are
-dropped and not counted.
+Wave-dones around an L2 reset are dropped as given under `Resets`_.
 
 Released waves are walked in the order in which they were closed, and their
 patches in arrival order. A record is sent for every patch of a wave once that
@@ -265,13 +267,18 @@ They are read through a snapshot: a write of 1 to COMMAND.SNAPSHOT sets
 SNAPSHOT_BUSY and clears SNAPSHOT_VALID. When the request reaches the L2 side,
 all six counters are copied at one edge and returned. SNAPSHOT_BUSY then falls
 and SNAPSHOT_VALID rises, and the counter registers hold the copied values
-until the next snapshot completes. The share rate of a workload is
-1 − LANES/POINTS.
+until the next snapshot completes. PATCHES, POINTS and MALFORMED count a
+patch on the same edge, so a snapshot shows all three for the same patches.
+The share rate of a workload is 1 − LANES/POINTS.
 
 COMMAND writes are requests. A FLUSH request sets FLUSH_BUSY until it has been
 handed to the L2 side, and a second flush requested while FLUSH_BUSY is 1 is
 merged with the first. A SNAPSHOT request while SNAPSHOT_BUSY is 1 is merged
-with the one in flight. Writing 0 to a COMMAND bit does nothing.
+with the one in flight. Writing 0 to a COMMAND bit does nothing. While both
+clocks run, FLUSH_BUSY and SNAPSHOT_BUSY fall within the link time (62 ns) of
+the edge that ends the request's wait state. A STATUS read right behind a
+FLUSH or SNAPSHOT write shows the busy bit that the write set, unless the
+request was merged.
 
 Transfers
 ^^^^^^^^^
@@ -320,13 +327,18 @@ Two resets act separately.
 ``l2_rst_n`` is the shader engine's L2 reset, which vertex fetch, shader
 launch and the tessellator share. It is asserted asynchronously and released
 through a two-stage synchronizer, so the L2 logic leaves reset on the second
-rising edge of ``l2_clk`` after ``l2_rst_n`` rises. While it is asserted:
+rising edge of ``l2_clk`` after ``l2_rst_n`` rises. Outside scan mode, any low
+pulse on ``l2_rst_n`` that clears the synchronizer resets the whole L2 side.
+While the L2 reset is asserted:
 
 * ``vf_ready``, ``sl_valid`` and ``ts_valid`` are 0 from the moment
   ``l2_rst_n`` falls, so no transfer completes,
 * every patch, wave and record in flight is dropped, and wave-dones are dropped
-  and not counted,
-* the counters clear, while the configuration registers keep their values,
+  and not counted, also those on the first two rising edges of ``l2_clk``
+  after ``l2_rst_n`` rises,
+* the counters on the L2 side clear, while the configuration registers keep
+  their values and the counter registers keep their last copy, also when the
+  reset drops a snapshot,
 * a flush or snapshot request in flight to the L2 side is dropped (the
   snapshot ends with SNAPSHOT_VALID 0).
 
@@ -343,13 +355,16 @@ requests carried by the rounds that the L2 side takes during the reset, or by
 the first round that it takes after it, are dropped.
 
 ``ahb_hresetn`` resets the configuration registers, STATUS and the link's
-configuration side. It is also synchronized into the L2 domain. While it is
-asserted there, the L2 copy takes the registers' reset values, and an L2
-reset that ends does not wait for a configuration round. A pending flush or
-snapshot is dropped.
+configuration side. ``cfg_clk`` must run while ``ahb_hresetn`` is low. The L2
+side takes the reset values once a rising edge of ``cfg_clk`` has sampled it
+low, so after power-up you must give ``cfg_clk`` at least one rising edge with
+``ahb_hresetn`` low. While the reset holds on the L2 side, the L2 copy keeps
+the registers' reset values, and an L2 reset that ends does not wait for a
+configuration round. A pending flush or snapshot is dropped.
 
 In scan mode (``scan_mode`` 1), ``l2_rst_n`` reaches the L2 logic without the
-synchronizer, so that test controls the reset.
+synchronizer, so that test controls the reset, and no wave-done after
+``l2_rst_n`` rises is dropped.
 
 Where requests meet
 -------------------

@@ -97,9 +97,9 @@ landed in the open wave, so a hit that such a write would create is found in
 the window. Forwarding therefore only has to kill a stale table hit whose
 address one of the three patches wrote.
 
-A stall comes only from the allocator, when the patch at L3 would need a wave
-tag that is not free. It is decided from registered state, and it holds the
-whole pipeline behind L3.
+A stall comes only from the allocator, when the next wave tag is not free,
+whether or not the patch at L3 needs it. It is decided from registered state,
+and it holds the whole pipeline behind L3.
 
 Memories and capacity
 ---------------------
