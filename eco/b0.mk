@@ -97,7 +97,7 @@ $(eval $(call b0_touchup_round,touchup,touchup2))
 
 # Hold touch-up by threshold swaps on the routed database, on its own extraction
 $(B0_KEYS)/hold_vt.key: $(B0_BUILD)/touchup2.odb $(B0_BUILD)/touchup2.spef eco/b0_hold_vt.tcl flow/eco_common.tcl \
-		$(BACKEND_COMMON) constraints/b0_func.sdc FORCE
+		flow/touchup_common.tcl $(BACKEND_COMMON) constraints/b0_func.sdc FORCE
 	$(call flow_key,$^,hold_vt)
 
 $(B0_BUILD)/eco_vt.odb: $(B0_KEYS)/hold_vt.key

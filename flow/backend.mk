@@ -83,7 +83,7 @@ $(FLOW_BUILD)/touchup_input.spef: $(FLOW_KEYS)/touchup_spef.key
 # Routed touch-up: a local second round, up to its legalized changes and their global routes
 $(FLOW_KEYS)/touchup.key: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/touchup_input.spef flow/touchup.tcl \
 		flow/touchup_common.tcl flow/clock_balance.tcl flow/eco_common.tcl flow/finish.tcl $(BACKEND_COMMON) FORCE
-	$(call flow_key,$^,touchup $(TOUCHUP_SLEW_BOUND) $(ECO_HOLD_MARGIN))
+	$(call flow_key,$^,touchup $(TOUCHUP_SLEW_BOUND) $(ECO_HOLD_MARGIN) $(TOUCHUP_DELAY_EARLY))
 
 $(FLOW_BUILD)/touchup_placed.odb: $(FLOW_KEYS)/touchup.key
 	$(call flow_stage,touchup)
@@ -135,7 +135,7 @@ $(FLOW_BUILD)/touchup2_input.spef: $(FLOW_KEYS)/touchup2_spef.key
 # Second routed touch-up, on the first one's route, and its detailed route among the kept wires
 $(FLOW_KEYS)/touchup2.key: $(FLOW_BUILD)/touchup.odb $(FLOW_BUILD)/touchup2_input.spef flow/touchup.tcl \
 		flow/touchup_common.tcl flow/clock_balance.tcl flow/eco_common.tcl flow/finish.tcl $(BACKEND_COMMON) FORCE
-	$(call flow_key,$^,touchup2 $(TOUCHUP_SLEW_BOUND) $(ECO_HOLD_MARGIN))
+	$(call flow_key,$^,touchup2 $(TOUCHUP_SLEW_BOUND) $(ECO_HOLD_MARGIN) $(TOUCHUP_DELAY_EARLY))
 
 $(FLOW_BUILD)/touchup2_placed.odb: $(FLOW_KEYS)/touchup2.key
 	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
@@ -152,13 +152,29 @@ $(FLOW_BUILD)/touchup2.odb: $(FLOW_KEYS)/touchup2_route.key
 	@$(call kept_route,$(FLOW_BUILD),$(FLOW_LOGS),touchup2_placed,touchup2)
 	@grep "^kept_route:" $(FLOW_LOGS)/touchup2_route.log
 
+# Threshold swaps on the second touch-up's route and its extraction
+$(FLOW_KEYS)/routed_swap_spef.key: $(FLOW_BUILD)/touchup2.odb eco/extract.tcl flow/finish.tcl flow/platform.tcl FORCE
+	$(call flow_key,$^,routed_swap_spef)
+
+$(FLOW_BUILD)/routed_swap_input.spef: $(FLOW_KEYS)/routed_swap_spef.key
+	$(call flow_extract,routed_swap_spef,$(FLOW_BUILD)/touchup2.odb,$@)
+
+$(FLOW_KEYS)/routed_swap.key: $(FLOW_BUILD)/touchup2.odb $(FLOW_BUILD)/routed_swap_input.spef flow/routed_swap.tcl \
+		flow/touchup_common.tcl flow/eco_common.tcl $(BACKEND_COMMON) FORCE
+	$(call flow_key,$^,routed_swap $(ROUTED_SWAP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(FLOW_BUILD)/swapped.odb: $(FLOW_KEYS)/routed_swap.key
+	$(call flow_stage,routed_swap)
+	@grep "^routed_swap:" $(FLOW_LOGS)/routed_swap.log | grep -v " to " | tail -8
+
 # Fill and final views
-# Fill follows the second routed touch-up.
-$(FLOW_KEYS)/fill.key: $(FLOW_BUILD)/touchup2.odb flow/fill.tcl flow/finish.tcl flow/platform.tcl FORCE
+# Fill follows the second routed touch-up, or its threshold swaps where a configuration sets them.
+FILL_SOURCE = $(if $(ROUTED_SWAP_MARGIN),swapped,touchup2)
+$(FLOW_KEYS)/fill.key: $(FLOW_BUILD)/$(FILL_SOURCE).odb flow/fill.tcl flow/finish.tcl flow/platform.tcl FORCE
 	$(call flow_key,$^,fill)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_KEYS)/fill.key
-	$(call flow_stage,fill)
+	$(call flow_stage,fill,FILL_INPUT=$(FILL_SOURCE))
 
 # Stream out
 # The fakeram and fakeregfile abstracts have no layout, so their empty cells are allowed.
@@ -206,10 +222,11 @@ flow-eco-route: $(FLOW_BUILD)/eco.odb
 flow-touchup: $(FLOW_BUILD)/touchup_placed.odb
 flow-touchup-route: $(FLOW_BUILD)/touchup.odb
 flow-touchup2: $(FLOW_BUILD)/touchup2.odb
+flow-routed-swap: $(FLOW_BUILD)/swapped.odb
 flow-fill: $(FLOW_BUILD)/final.odb
 flow-gds: $(FLOW_BUILD)/final.gds
 flow-route-report: $(FLOW_BUILD)/reports/route_slow_summary.txt
 flow-routed-image: $(FLOW_BUILD)/routed.png
 flow-final: flow-gds flow-route-report flow-routed-image
 
-.PHONY: flow-scan-stitch flow-cts flow-global-route flow-detail-route flow-eco flow-eco-route flow-touchup flow-touchup-route flow-touchup2 flow-fill flow-gds flow-route-report flow-routed-image flow-final
+.PHONY: flow-scan-stitch flow-cts flow-global-route flow-detail-route flow-eco flow-eco-route flow-touchup flow-touchup-route flow-touchup2 flow-routed-swap flow-fill flow-gds flow-route-report flow-routed-image flow-final

@@ -1,20 +1,8 @@
-# Balancing the clock tree's tails on routed wires
-#
-# The tree stage holds every l2_clk sink within about 70 ps on its placement estimate, but routed
-# and extracted a few groups fall outside the 80 ps skew limit: run F07's A0 had 16 of 8,311 sinks
-# outside its fullest 80 ps window (235.6 to 315.6 ps at SS), from 213.1 to 334.7 ps. Each late
-# group sits behind a routed wire that the estimate missed: the trunk nets clknet_3_1__leaf_l2_clk
-# and clknet_3_1__leaf_l2_clk_regs give their far loads 131 and 138 ps edges, two clock gates hang
-# on a 25 um stub of their leaf net (127 ps), and a clock-pin buffer of the routed repair drives a
-# 26 um wire to its register. The early ones are a register that the builder hung on a trunk net
-# and the two macro clocks that review finding R10 puts ahead of their registers. Tree-stage
-# changes cannot reach these (runs C05 to C11, F08): they are mended here, on the extracted wires,
-# with cells that change only the nets they split, so that every other clock net keeps its wire.
-#
-# Each step judges arrivals at SS without derates, as sign-off's skew does: the SDC's late derate
-# of 1.05 applies to every cell and wire of a clock path, so a derated arrival divided by it gives
-# the nominal one.
+# Clock tree tails on routed wires
 
+# Judge arrivals at SS without derates, as sign-off's skew does
+# The SDC's late derate of 1.05 applies to every cell and wire of a clock path, so a derated
+# arrival divided by it gives the nominal one.
 set ::balance_derate 1.05
 
 # Give a timer pin for an instance pin, with its brackets escaped once

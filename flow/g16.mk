@@ -11,9 +11,10 @@
 G16_BUILD ?= build/g16
 G16_FLOW_SETTINGS = FLOW_BUILD=$(G16_BUILD) DESIGN=design_16g.json FUNC_SDC=constraints/g16_func.sdc \
 	SHIFT_SDC=constraints/g16_shift.sdc SYNTH_PERIOD_PS=1000 TOUCHUP_SLEW_BOUND=95 CTS_HOLD_MARGIN=2 \
-	GR_HOLD_MARGIN=5 ECO_HOLD_MARGIN=2 ECO_SETUP_MARGIN=5
+	GR_HOLD_MARGIN=5 ECO_HOLD_MARGIN=2 ECO_SETUP_MARGIN=5 ROUTED_SWAP_MARGIN=10 \
+	TOUCHUP_DELAY_EARLY=1
 G16_STAGES = synth floorplan place report image congestion scan-stitch cts global-route detail-route \
-	eco eco-route touchup touchup-route touchup2 fill gds route-report routed-image final
+	eco eco-route touchup touchup-route touchup2 routed-swap fill gds route-report routed-image final
 
 # Each stage target of the grade is A0's in the grade's folder, for example make g16-gds
 $(addprefix g16-,$(G16_STAGES)):

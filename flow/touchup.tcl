@@ -121,6 +121,33 @@ if {$round == 1} {
     balance_report ${stage}_clock_balanced l2_clk 80.0 $summary
 }
 
+# Delay the early sinks against the latest one, in both rounds
+# Only where a configuration sets TOUCHUP_DELAY_EARLY. Run G02's second round read 12 registers
+# 6 to 8 ps past its fullest window, behind clones of one clock gate whose inputs were sharp, so
+# that no step above applied. On the tree's estimate, larger gates moved such registers by 1 ps
+# and copies of the gates by -9 to +18 ps. The sinks more than 78 ps before the latest get delay
+# cells instead, where they are few enough (at most 40) to be the tail.
+if {[flow_setting TOUCHUP_DELAY_EARLY 0]} {
+    set sinks [balance_sink_arrivals l2_clk]
+    set start [expr {[lindex $sinks end 0] - 78.0}]
+    set early 0
+    foreach entry $sinks {
+        if {[lindex $entry 0] >= $start} {
+            break
+        }
+        incr early
+    }
+    if {$early > 0 && $early <= 40} {
+        puts "touchup: [balance_delay_early l2_clk $start [expr {$start + 2.0}] \
+            {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}] clock delay cells"
+        eco_estimate_changes $input_spef
+        balance_report ${stage}_clock_delayed l2_clk 80.0 $summary
+    } else {
+        puts [format "touchup: %d sinks more than 78 ps before the latest at %.1f ps, no delay cells" $early \
+            [lindex $sinks end 0]]
+    }
+}
+
 # Repair setup at SS and hold at FF on what changed
 # The cluster buffers add a stage to their loads, which the setup repair may take back where the
 # margin is small; hold keeps the routed repair's margin (ECO_HOLD_MARGIN, 5 ps in A0).

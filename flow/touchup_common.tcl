@@ -133,3 +133,53 @@ proc buffer_load_clusters {bound span far tree_nets name} {
     }
     return [list [llength $slow] $buffers]
 }
+
+# Swap cells of failing hold paths to a slower flavour
+# Each round takes the first cell of each path within margin of failing hold at FF whose flavour
+# has a slower twin in slower (as {L R}) and whose output keeps setup_keep ps of setup slack at SS.
+# Cells named in the dict skip (the clock tree's) keep their flavour. The flavours share one layout,
+# so no wire changes. The paths' output pins are copied before any other query, which frees the
+# paths. Gives the number of cells swapped.
+proc swap_hold_paths {margin setup_keep rounds slower tag {skip {}}} {
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set cells [dict create]
+        set paths {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                -slack_max $margin] {
+            set outputs {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+                    lappend outputs $pin
+                }
+            }
+            lappend paths $outputs
+        }
+        foreach outputs $paths {
+            foreach pin $outputs {
+                set inst [$pin instance]
+                set cell [get_name [get_lib_cells -of_objects $inst]]
+                if {[dict exists $skip [get_full_name $inst]]
+                    || ![regexp {^(.+)_ASAP7_75t_(L|R|SL)$} $cell -> base flavour]
+                    || ![dict exists $slower $flavour]
+                    || ![llength [get_lib_cells -quiet */${base}_ASAP7_75t_[dict get $slower $flavour]]]
+                    || [get_property $pin slack_max] < $setup_keep} {
+                    continue
+                }
+                dict set cells [get_full_name $inst] [list $inst ${base}_ASAP7_75t_[dict get $slower $flavour]]
+                break
+            }
+        }
+        if {![dict size $cells]} {
+            break
+        }
+        dict for {name entry} $cells {
+            lassign $entry inst cell
+            puts "$tag: $name to $cell"
+            replace_cell $inst $cell
+            incr swapped
+        }
+    }
+    return $swapped
+}

@@ -9,6 +9,23 @@ runs mend those groups on the routed and extracted database instead, with
 (``make check-clock``, routed extraction, SS, no derates) unless another
 source is named.
 
+Where the tails come from
+-------------------------
+
+The tree stage holds every ``l2_clk`` sink within about 70 ps on its
+placement estimate, but routed and extracted a few groups fall outside the
+80 ps window. Run F07's A0 had 16 of 8,311 sinks outside its fullest window
+(235.6 to 315.6 ps at SS), from 213.1 to 334.7 ps. Each late group sits
+behind a routed wire that the estimate missed. The trunk nets
+``clknet_3_1__leaf_l2_clk`` and ``clknet_3_1__leaf_l2_clk_regs`` give their
+far loads 131 and 138 ps edges, two clock gates hang on a 25 um stub of their
+leaf net (127 ps), and a clock-pin buffer of the routed repair drives a 26 um
+wire to its register. The early ones are a register that the builder hung on
+a trunk net and the two macro clocks that review finding R10 puts ahead of
+their registers. Tree-stage changes cannot reach these (runs C05 to C11,
+F08), so they are mended on the extracted wires, with cells that change only
+the nets they split, and every other clock net keeps its wire.
+
 The steps
 ---------
 
