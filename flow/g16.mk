@@ -7,6 +7,10 @@
 # 15 ps) and 2 ps in the routed repairs, as in B0's own repair; run G01, with A0's margins on top of
 # the 10 ps, took 5.87% of the cell area in hold buffers at global route, against A0's 3.22%. Its
 # macros, floorplan, outline, pins, chains and power grid come from the same scripts as A0's.
+# Two stages are the grade's own. Both touch-up rounds give the early clock sinks delay cells when
+# the latest sink lies more than 78 ps after them, and the last route gets threshold swaps to 10 ps
+# of setup margin on its own extraction, because in run G02 every route after a repair round read
+# 80 to 116 ps worse than that round's estimate.
 
 G16_BUILD ?= build/g16
 G16_FLOW_SETTINGS = FLOW_BUILD=$(G16_BUILD) DESIGN=design_16g.json FUNC_SDC=constraints/g16_func.sdc \
