@@ -50,8 +50,9 @@ revision.
      - setup and hold at SS and FF in both modes (``timing_MODE_CORNER.txt``),
        Vt mix and hold-buffer area (``cells.txt``), the clock latency at the
        registers and macro clock pins at SS, TT and FF, each corner in a
-       session of its own (``interface_CORNER.txt``), and each port group's
-       edge, layers and stretch (``pins.txt``)
+       session of its own (``interface_CORNER.txt``), each port group's
+       edge, layers and stretch (``pins.txt``), and the power and static IR
+       drop of each rail from the revision's sign-off run (``power_ir.txt``)
    * - ``changes.tsv`` (B0 only)
      - every instance that the ECO added, resized or moved, with its cells
        before and after and its location

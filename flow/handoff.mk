@@ -18,7 +18,8 @@ define handoff_session
 endef
 
 # One revision's views
-# Arguments: revision, build folder, extracted SPEF, functional SDC, shift SDC.
+# Arguments: revision, build folder, extracted SPEF, functional SDC, shift SDC, folder of the
+# revision's whole sign-off run.
 define handoff_revision
 $(1)_HANDOFF = $(HANDOFF_BUILD)/$(1)
 $(1)_SETTINGS = HANDOFF_DB=$(2)/final.odb HANDOFF_SPEF=$(3) HANDOFF_OUT=$(HANDOFF_BUILD)/$(1)
@@ -60,6 +61,10 @@ $(HANDOFF_BUILD)/$(1)/reports/interface_$(corner).txt: $(HANDOFF_KEYS)/$(1).key
 		REPORT_CORNER=$(corner) REPORT_OUT=$(HANDOFF_BUILD)/$(1)/reports,scripts/handoff_interface.tcl)
 )
 
+$(HANDOFF_BUILD)/$(1)/reports/power_ir.txt: $(6)/report.json scripts/handoff_power.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_power.py --report $(6)/report.json --out $$@
+
 $(HANDOFF_BUILD)/$(1)/bergelmir_wp.gds: $(2)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -72,12 +77,12 @@ $(1)_HANDOFF_FILES = $(addprefix $(HANDOFF_BUILD)/$(1)/,bergelmir_wp.gds bergelm
 	$(foreach corner,$(HANDOFF_CORNERS),bergelmir_wp_$(corner).lib bergelmir_wp_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),bergelmir_wp_$(mode).sdc \
 	$(foreach corner,$(HANDOFF_REPORT_CORNERS),reports/timing_$(mode)_$(corner).txt)) \
-	$(foreach corner,$(HANDOFF_CORNERS),reports/interface_$(corner).txt))
+	$(foreach corner,$(HANDOFF_CORNERS),reports/interface_$(corner).txt) reports/power_ir.txt)
 endef
 
-$(eval $(call handoff_revision,A0,$(B0_START),$(B0_BUILD)/a0.spef,constraints/func.sdc,constraints/shift.sdc))
-$(eval $(call handoff_revision,B0,$(B0_BUILD),$(B0_BUILD)/final.spef,constraints/b0_func.sdc,constraints/b0_shift.sdc))
-$(eval $(call handoff_revision,G16,$(G16_BUILD),$(G16_BUILD)/final.spef,constraints/g16_func.sdc,constraints/g16_shift.sdc))
+$(eval $(call handoff_revision,A0,$(B0_START),$(B0_BUILD)/a0.spef,constraints/func.sdc,constraints/shift.sdc,$(SIGNOFF_OUT)/full))
+$(eval $(call handoff_revision,B0,$(B0_BUILD),$(B0_BUILD)/final.spef,constraints/b0_func.sdc,constraints/b0_shift.sdc,$(SIGNOFF_OUT)/b0))
+$(eval $(call handoff_revision,G16,$(G16_BUILD),$(G16_BUILD)/final.spef,constraints/g16_func.sdc,constraints/g16_shift.sdc,$(SIGNOFF_OUT)/g16))
 
 # The ECO's cell changes
 # The list is delivered whatever its share. The touched-instance check judges the share.
