@@ -57,3 +57,81 @@ first without reading the extraction again, so their reported slack after
 the swaps is optimistic. The figures that the touch-up reports after its
 repairs are read after the extraction is loaded again, and A0's touch-up is
 left as it is, since A0's figures are those of release 1.1.
+
+Results
+-------
+
+Every stage up to the second touch-up gave run G02's figures again, cell
+for cell (1,201 cells added by the routed repair, 1,323 and 216 by the two
+touch-ups). The early-delay step found 251 sinks more than 78 ps before the
+latest one in the first round and 257 in the second, so it inserted nothing
+in either. The second touch-up's route was the first route that nothing
+had been judged on before.
+
+.. list-table:: Run G03 after the routed repair (the flow's own figures)
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold at FF
+     - other figures
+   * - routed repair's route of the whole block (61 minutes), extracted
+     - −107.0 ps before the touch-up; +20.4 ps after 197 SLVT swaps and
+       its repairs, on its estimate
+     - −16.2 ps before, +2.0 ps after
+     - 0 router violations; 495 cluster buffers, 1,323 cells added;
+       88.2 ps of clock spread
+   * - first touch-up's route among the kept wires (43 minutes), extracted
+     - −63.7 ps before the second touch-up; +21.8 ps after 221 SLVT swaps
+       and its repairs, on its estimate
+     - −0.3 ps before, +2.0 ps after
+     - 0 router violations; 194 cluster buffers, 216 cells added;
+       88.6 ps of clock spread
+   * - second touch-up's route among the kept wires (34 minutes), extracted
+     - +1.5 ps
+     - +1.1 ps
+     - 0 router violations; 21 pins over 150 ps
+   * - threshold swaps on that extraction
+     - +10.3 ps after 31 SLVT swaps
+     - −1.3 ps after the setup swaps, +1.8 ps after 13 hold swaps
+     - 50,563 cells, 7,591.4 um2, 3.8% SLVT, hold buffers 4.48%
+   * - fill and GDS
+     - 
+     - 
+     - 20 pins over 150 ps at SS
+
+The second touch-up's route kept setup met by 1.5 ps, and the threshold
+swaps gave it the 10 ps margin without a wire changed. The flow's own
+one-corner routed report of the final database (``make g16-route-report``)
+reads +10.3 ps of setup at SS; at FF it reads −8.1 ps as its worst hold
+slack while its worst reported hold path has +2.8 ps, and that difference
+was not traced in this run.
+
+Own checks on the final database (``make g16-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan (16 chains, shift simulation)
+     - pass, 16 chains of 535 to 536 flops, 0 wrong bits
+   * - four-state outputs after reset
+     - pass
+   * - ``l2_clk`` insertion at SS
+     - pass, 325.6 ps against 350 ps
+   * - ``l2_clk`` skew at SS
+     - **fail**, 88.1 ps over 8,311 sinks against 80 ps
+   * - SLVT share
+     - pass, 3.8% against 28%
+   * - hold buffers
+     - pass, 4.47% against 8%
+   * - outline and utilization
+     - pass, 1.601, 54.7%
+   * - data-net transition at SS
+     - **fail**, 123 pins over 100 ps, worst 395.4 ps at
+       ``touchup_cluster24522/A``
+
+The data-net check was also run on its bad input made from this final
+database (twenty drivers of the widest data nets swapped for the weakest
+buffer) and failed as it must: 1,092 pins over 100 ps, worst 567.6 ps.

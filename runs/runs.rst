@@ -108,6 +108,7 @@ G01   routed repair    236.95 x 147.96  +5.2 (1)    0         −5.5 (1)   0    
 G02   routed repair    236.95 x 147.96  +4.7 (1)    0         −9.9 (1)   0          0     7,304 um2    g02_grade
 G02t  touch-up         236.95 x 147.96  +20.4 (2)   0         +2.0 (2)   not run    0     7,567 um2    g02_grade
 G02u  second touch-up  236.95 x 147.96  +21.8 (2)   0         +2.0 (2)   not run    0     not read     g02_grade
+G03   GDS              236.95 x 147.96  +10.3 (3)   0         +1.8 (3)   0          0     7,591 um2    g03_grade
 ===== ================ ================ =========== ========= ========== ========== ===== ============ ========
 
 (1) on the detailed route's extraction, before the routed repair; the cell
@@ -117,3 +118,8 @@ A0 and goes on.
 
 (2) the first routed touch-up's own estimate after its repairs, before its
 route among the kept wires; the cell area is that stage's.
+
+(3) the threshold swaps on the extraction of the second touch-up's route
+(+1.5 ps and +1.1 ps before them); G03 repeats G02's stages exactly up to
+the second touch-up and adds those swaps. Its whole sign-off run is in the
+record.

@@ -14,6 +14,7 @@ if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
 fi
 
 # List the own keys that the pending file holds open
+# A row's key names the level and the check's key, as G16/clock_skew.
 open_keys=""
 if [ -f "$pending" ]; then
   open_keys=$(awk '!/^#/ && NF && $1 !~ /:/ {print $1}' "$pending")
@@ -48,8 +49,8 @@ run_checks() {
       continue
     fi
     for key in $keys; do
-      if echo "$open_keys" | grep -qx "$key"; then
-        echo "$level $check: $key is open in $pending"
+      if echo "$open_keys" | grep -qx "$level/$key"; then
+        echo "$level $check: $level/$key is open in $pending"
       else
         echo "$level $check: $key FAILS and is not in $pending"
         status=1
