@@ -135,3 +135,33 @@ Own checks on the final database (``make g16-checks``):
 The data-net check was also run on its bad input made from this final
 database (twenty drivers of the widest data nets swapped for the weakest
 buffer) and failed as it must: 1,092 pins over 100 ps, worst 567.6 ps.
+
+Sign-off
+--------
+
+The whole sign-off run on the final database (8 jobs, 22 minutes beside
+the own checks) printed ``SIGNOFF FAIL bergelmir_wp_16g (not signed off):
+27 passed; failed: electrical`` with the locked limits compared
+(``runs/g03_signoff.txt``). Setup at SS is +10.3 ps and hold at FF +1.8 ps
+(``slack``, 42 items), over 39,598 timed endpoints. Power is 87.51 mW on
+the workload at 1.000 GHz, and the drop 1.71% on VSS and 1.33% on VDD.
+``routing``, ``drc``, ``lvs``, ``grid``, ``clocks`` and ``mutants`` pass.
+``electrical`` fails on 20 data pins over 150 ps at SS (worst 395.4 ps at
+``touchup_cluster24522/A``), which are also the worst of the own data-net
+check's 123 pins over 100 ps. The run wrote the grade's 18 figures to
+``runs/signoff.csv``.
+
+Not done for run G03: the ``--release`` run (it cannot pass while the whole
+run fails), the hand-off views, and the routed loop breakdown.
+
+What the next attempt has to mend
+---------------------------------
+
+Both misses come from the last route among the kept wires, after which no
+round reads the wires again. The threshold swaps showed that a stage on the
+last extraction can close setup without a new wire; the slow data pins
+need wire changes, so they need a third local round whose route is small
+enough to leave them alone, or cluster buffers placed where the first
+rounds' routes leave room. The skew needs the late gated registers moved
+earlier at the tree stage, since after routing only 12 of 8,311 sinks are
+late and 251 early.

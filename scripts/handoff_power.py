@@ -33,7 +33,9 @@ def main():
             sys.exit(f"handoff_power: the {name} check gave no figures")
         lines.append(f"{name} check")
         for key in sorted(figures):
-            lines.append(f"  {key:32s} {figures[key]}")
+            figure = figures[key]
+            value = figure.get("value") if isinstance(figure, dict) else figure
+            lines.append(f"  {key:32s} {value}")
         for item in check.get("items", []):
             lines.append(f"  {item.get('status', '?'):5s} {item.get('name')}: {item.get('text')}")
         for note in check.get("notes", []):

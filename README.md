@@ -21,37 +21,56 @@ map).
 |---|---|---|
 | A0 | 900 MHz | signed off in release 1.1 (run F10, commit `b83c546`): SIGNOFF PASS, every own check passing |
 | B0, the ECO of A0 | 900 MHz | signed off in release 1.1 (run F10B, same commit): SIGNOFF PASS, every own check passing |
-| 16 Gb/s grade (`bergelmir_wp_16g`) | 1.000 GHz | **not signed off**: configured, placed, routed clean and in its second routed touch-up (run G02, `runs/g02_grade.rst`); no sign-off run yet |
+| 16 Gb/s grade (`bergelmir_wp_16g`) | 1.000 GHz | **not signed off**: built to GDS in run G03 (`runs/g03_grade.rst`); setup, hold and every sign-off check but `electrical` passes: SIGNOFF FAIL, 27 passed, failed `electrical` (`runs/g03_signoff.txt`) |
 
-Release 1.2 is not declared. The grade's configuration is in place
-(`signoff/bergelmir_wp_16g.toml` with the locked
-`signoff/bergelmir_wp_16g.limits.toml`, `design_16g.json`,
-`constraints/g16_func.sdc`, `constraints/g16_shift.sdc`, `flow/g16.mk`), and
-CI places it and runs its early sign-off. Run G02 routed it clean twice
-(the detailed route and the routed repair's route of the whole block, 0
-router violations each). On the flow's own figures at SS and FF: +33.4 ps
-of setup at global route with no overflow and 3.1% SLVT; +4.7 ps on the
-first detailed route's extraction; −107.0 ps on the routed repair's route,
-which the first touch-up's 197 SLVT swaps took to +20.4 ps on its estimate,
-with hold at +2.0 ps, 4.47% of the cell area in hold buffers, 3.4% SLVT and
-54.59% utilization. The first touch-up's route then read −63.7 ps on its
-extraction, and the second touch-up took it to +21.8 ps on its estimate;
-its route was running when these figures were written. Twelve late
-registers of the loop leave 88.6 ps of clock spread on the flow's figure,
-over the 80 ps target (`runs/g02_grade.rst`). The grade has not reached its
-final database, so none of its targets is signed off or checked yet. `make signoff` now builds the three configurations, and no
-clean-clone run of it with the grade has been made.
+Release 1.2 is not declared. The grade's figures below are from run G03,
+its build from an empty folder with the commits of 24 December 2026 up to
+`de595d9` for the flow (the later commits change only the hand-off, the
+records and the documents), and its whole sign-off run with the locked
+limits compared (`runs/g03_signoff.txt`):
+
+- Met: setup at SS +10.3 ps and hold at FF +1.8 ps with 10 ps of
+  uncertainty (the command's `slack` check; the last route itself read
+  +1.5 ps of setup before the threshold swaps), shift mode, power 87.51 mW
+  at 1.000 GHz on the workload, static IR drop 1.71% on VSS and 1.33% on
+  VDD against 3%, DRC, routing clean (0 router
+  violations on every route), LVS, the power grid, scan (16 chains of 535
+  to 536 flops, shift simulation), four-state outputs, insertion 325.6 ps
+  against 350 ps, SLVT 3.8% against 28%, hold buffers 4.47% against 8%,
+  outline 1.601 with 54.7% utilization.
+- Missed: the command's `electrical` check (20 data pins over its 150 ps
+  transition limit at SS, worst 395.4 ps at a cluster buffer's input),
+  the data-net target of 100 ps (123 pins over it, `make
+  g16-check-data-slew`) and the `l2_clk` skew target of 80 ps (88.1 ps,
+  `make g16-check-clock`). The two own checks stand in `signoff/pending`
+  as `G16/data_slew` and `G16/clock_skew`. The command's check cannot be
+  listed there, so the grade's whole sign-off run fails.
+- Cause of the data-net miss: the second routed touch-up buffers the slow
+  data nets that the first one's route leaves, on placement estimates, and
+  its route among the kept wires gives a few of the new buffers long input
+  wires, with no round after it to mend them. Cause of the skew miss:
+  twelve registers behind clones of one clock gate arrive up to 8.6 ps
+  past the fullest 80 ps window, and 251 sinks lie more than 78 ps before
+  them, too many for delay cells (`runs/g03_grade.rst`).
+- Not run yet for the grade: the `--release` run, the hand-off views
+  (`make handoff-16g`), the routed loop breakdown, and a clean-clone `make
+  signoff` with all three configurations, so release 1.2's time and peak
+  memory are not measured. On this machine the grade's detailed route took
+  68 minutes and its routed repair's route of the whole block 61, against
+  A0's 27.5 and 35 minutes in run F10 on an earlier machine.
+
+![Routed 16 Gb/s grade, run G03](runs/g16_routed.png)
 
 The stage scripts that A0 and B0 share with the grade changed only by taking
 settings whose defaults are A0's values (the constraints' L2 period and hold
 uncertainty, the synthesis period, the hold and routed-repair margins, the
-touch-up's data-net bound). A0's and B0's constraints written by the timer
-are the same as before (`write_sdc` of the old and new files compared on the
-synthesized netlist), and A0 rebuilt with the changed scripts in this
-checkout through global route read the same figures as run F10 at the tree
-(102.5 ps of spread) and at global route (139.3 ps). A0 and B0 have not
-been rebuilt to GDS with these scripts yet, so release 1.1's figures below
-stand for the scripts of commit `b83c546`.
+touch-up's data-net bound, the grade's two own stages). A0's and B0's
+constraints written by the timer are the same as before (`write_sdc` of the
+old and new files compared on the synthesized netlist), and A0 rebuilt with
+the changed scripts through global route read the same figures as run F10
+at the tree (102.5 ps of spread) and at global route (139.3 ps). A0 and B0
+have not been rebuilt to GDS with these scripts yet, so release 1.1's
+figures below stand for the scripts of commit `b83c546`.
 
 ## Release 1.1: A0 and B0
 
@@ -174,7 +193,8 @@ A0, B0 and the 16 Gb/s grade. The grade builds beside A0 from the start
 (`make g16-final`, `flow/g16.mk`), B0 from A0's routed database (`make
 b0-gds`, `eco/b0.mk`) beside A0's sign-off, and detailed routes take a lock
 (`flock`, `ROUTE_LOCK_FILE`) so that no two run at once. A miss of an own
-check passes only when its key is listed in `signoff/pending`, and
+check passes only when its level and key are listed in `signoff/pending`
+(as `G16/clock_skew`), and
 `SIGNOFF_RECORD=1` renews `runs/signoff.csv`. Clone the repository inside
 the workspace that holds the locked limits: the sign-off command compares
 them only where it finds them, and printed `N/A lock` on run F07's A0 from
